@@ -20,7 +20,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top brg_chip {*}$::env(BRG_RTL)
+# Bits of unpacked arrays are counted over the whole array, and reads past an array's end take the
+# values that Yosys gives, as the sign-off command's reading of the RTL does. With the defaults its
+# rtl check paired none of 582 registers of tag_xlate and rdy_sched, and judged unreachable states
+# of the SV-276 reads differently.
+read_rtl -arrays bits -undefined yosys68 -top brg_chip {*}$::env(BRG_RTL)
 read_sdc -read_dir /opt/signoff constraints/brg_func.sdc
 
 synthesize -stages $build/synth_stages

@@ -22,9 +22,9 @@ KIT_SLOW_LIBS := $(shell printf 'source flow/settings/kit.tcl\nputs $$slow_libs\
 EQ_TOP_FILE := tests/cases/flow_equivalence_top.sv
 EQ_TOP := brg_chip_equivalence
 
-# Reference: the RTL under the equivalence top, in word-level cells. Three-state drivers stay cells,
-# so that the bidirectional data pins are compared.
-EQ_REFERENCE = gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(KIT_SLOW_LIBS)) --three-state \
+# Reference: the RTL under the equivalence top, in word-level cells, its array bits named as synthesis
+# names them. Three-state drivers stay cells, so that the bidirectional data pins are compared.
+EQ_REFERENCE = gatesyn ref --top $(EQ_TOP) --names slang $(addprefix --lib ,$(KIT_SLOW_LIBS)) --three-state \
     --threads $(BRG_THREADS) --findings $(EQ_DIR)/reference_findings.txt -o $(EQ_DIR)/reference.v \
     $(BRG_RTL) $(EQ_TOP_FILE)
 
