@@ -132,8 +132,8 @@ $(BRG_BUILD)/13_fill.odb $(BRG_BUILD)/final.odb $(BRG_BUILD)/final.def $(BRG_BUI
 	$(call run_stage,$(call stage_command,fill),13_fill)
 
 # Stream-out in KLayout with the kit's technology: the DEF merged with the kit's layouts and its
-# seal ring for the die into the top cell, then the kit's metal fill. The fill script's Activ and
-# poly step is left out (no_activ), so those layers get no fill yet.
+# seal ring for the die into the top cell, then the density fill of every layer from Activ to
+# TopMetal2, which keeps out of the DEF's blockages.
 kit_klayout := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 klayout_kit = PDK=ihp-sg13g2 KLAYOUT_PATH=$(kit_klayout) klayout -n sg13g2 -zz
 kit_views = $(shell printf 'source flow/settings/kit.tcl\nsource flow/settings/route.tcl\nputs $(1)\n' | tclsh)
@@ -146,10 +146,10 @@ gds_command = mkdir -p $(gds_dir) && \
     $(klayout_kit) -r scripts/gds_merge.py -rd def=$(BRG_BUILD)/final.def -rd lefs="$(gds_lefs)" \
         -rd layouts="$(gds_layouts)" -rd layer_map=$(gds_map) \
         -rd sealring_script=$(kit_klayout)/tech/scripts/sealring.py -rd output=$(gds_dir)/merged.gds && \
-    $(klayout_kit) -r $(kit_klayout)/tech/scripts/filler.py -rd output_file=$(BRG_BUILD)/final.gds -rd no_activ \
-        $(gds_dir)/merged.gds
+    $(klayout_kit) -r scripts/fill.py -rd input=$(gds_dir)/merged.gds -rd def=$(BRG_BUILD)/final.def \
+        -rd output=$(BRG_BUILD)/final.gds -rd threads=$(BRG_THREADS)
 
-$(eval $(call stamp_rule,gds,$(BRG_BUILD)/final.def scripts/gds_merge.py flow/settings/route.tcl,$(gds_command)))
+$(eval $(call stamp_rule,gds,$(BRG_BUILD)/final.def scripts/gds_merge.py scripts/fill.py flow/settings/route.tcl,$(gds_command)))
 
 $(BRG_BUILD)/final.gds: $(call stamp,gds)
 	$(call run_stage,$(gds_command),gds)

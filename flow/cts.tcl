@@ -313,6 +313,34 @@ repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
+# Shared levels of the core_clk tree
+# Every core_clk net that still drives a buffer of the tree is a shared level, so it takes the trunk's
+# rule as well. Only the leaf nets into registers, clock gates and banks stay at the default width.
+set shared_levels 0
+set pending [list $pad_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set outputs {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set cell [get_lib_cells -quiet */[[[$term getInst] getMaster] getName]]
+        if {![llength $cell] || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+        foreach output [[$term getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend outputs [$output getNet]
+            }
+        }
+    }
+    if {![llength $outputs]} continue
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr $trunk_rule -net [$net getName]
+    }
+    incr shared_levels
+    lappend pending {*}$outputs
+}
+puts "clock trunk: $shared_levels core_clk nets routed with $trunk_rule"
+
 check_constrained
 check_macros
 check_supplies $core_supplies 1

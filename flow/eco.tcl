@@ -91,6 +91,15 @@ for {set round 1} {$round <= $eco_delay_rounds} {incr round} {
     puts "eco: round $round, $added delay cells"
     if {!$added} break
 }
+# Scan inputs that sign-off finds short of hold
+# Sign-off extracts the wide upper clock levels with more capacitance than the flow does, so a few
+# scan links whose clock comes late read less hold there. Each listed pin gets one delay cell, which
+# costs nothing in functional mode and leaves shift setup tens of ns in hand.
+foreach pin $eco_signoff_hold_pins {
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] -buffer_name signoff_hold -net_name signoff_hold
+}
+puts "eco: [llength $eco_signoff_hold_pins] scan inputs delayed for sign-off's hold"
+
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 

@@ -39,8 +39,9 @@ proc place_at {inst x y orientation} {
 }
 
 # North row, pins down
-# u_sense and u_offset lie flush with the west end of the core's north edge and u_nexus with its
-# east end. What is left between u_offset and u_nexus is the gap under the clock pads.
+# u_sense lies flush with the west end of the core's north edge, u_offset just east of it, and
+# u_nexus flush with the east end. What is left between u_offset and u_nexus is the gap under the
+# clock pads.
 set sense [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 set offset [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist]
 set nexus [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
@@ -49,9 +50,9 @@ lassign [size_of $offset] offset_width
 lassign [size_of $nexus] nexus_width
 set north_south [expr {$core_north - $north_height}]
 place_at $sense $core_west $north_south R0
-place_at $offset [expr {$core_west + $sense_width}] $north_south R0
+place_at $offset [expr {$core_west + $sense_width + $north_macro_space}] $north_south R0
 place_at $nexus [expr {$core_east - $nexus_width}] $north_south R0
-set gap_west [expr {$core_west + $sense_width + $offset_width}]
+set gap_west [expr {$core_west + $sense_width + $north_macro_space + $offset_width}]
 set gap_east [expr {$core_east - $nexus_width}]
 puts [format "macros: north gap from core x %.1f to %.1f um" [expr {$gap_west - $core_west}] [expr {$gap_east - $core_west}]]
 

@@ -12,6 +12,10 @@ set core_ring_depth 35.0
 # enters the core without crossing an SRAM.
 set north_gap_min 200.0
 
+# Space between u_sense and u_offset
+# Abutted, their edge shapes break the Metal1 and NWell spacing rules.
+set north_macro_space 5.0
+
 # Staging island of the eight two-port banks
 set macro_halo 5.0
 set channel_width 80.0
@@ -41,7 +45,9 @@ set track_pitches {
 # Routing layers
 set lowest_layer Metal1
 set highest_layer TopMetal2
-set signal_layers Metal2-TopMetal2
+# Signals stay below TopMetal2. Its rule TM2.bR asks 5 um beside a strap wider than 2.5 um over a
+# parallel run of 50 um, which the router does not know, so only the grid's straps use it.
+set signal_layers Metal2-TopMetal1
 
 # Growth of utilization allowed from the floorplan to the placed design, for scan, buffers and repair
 set utilization_growth 0.08

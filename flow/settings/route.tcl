@@ -21,7 +21,6 @@ set layer_adjustments {
     Metal4    0.0
     Metal5    0.0
     TopMetal1 0.0
-    TopMetal2 0.0
 }
 
 # Antenna repair
@@ -103,6 +102,16 @@ set eco_clock_buffer sg13g2_buf_8
 set eco_delay_cell sg13g2_dlygate4sd3_1
 set eco_delay_setup_cost 1.2
 set eco_delay_rounds 4
+
+# Scan data pins that sign-off timed under 0.03 ns of hold at the fast corner, where the flow read
+# 0.12 ns and more: -0.015, -0.007, +0.017, +0.017 and +0.027 ns, in this order (run route6)
+set eco_signoff_hold_pins {
+    u_core.u_rst_ctl.count[28]$_DFFE_PP0P_/SCD
+    u_core.u_rst_ctl.count[29]$_DFFE_PP0P_/SCD
+    u_core.u_stage_buf.u_dout1.rd_data[7]$_DFF_P_/SCD
+    u_core.u_ssp_rx.crc[23]$_DFFE_PP1P_/SCD
+    u_core.u_mbist.wait_count[1]$_DFFE_PP0P_/SCD
+}
 
 # Scan-in hold in shift mode
 # The scan-in paths exist only in shift mode, where the pads' input delay has a minimum of 0 and the
