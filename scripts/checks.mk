@@ -10,12 +10,13 @@ CHECKS_BUILD ?= build/checks
 SIGNOFF_RUN ?= build/signoff/brg
 CHECK_THREADS ?= 2
 
-# Design under check: the sign-off layout, its slow-corner parasitics and the stitched chains
+# Design under check: the routed, filled layout, its netlist without fillers, its slow-corner
+# parasitics and the chains that the stitch step wrote
 CHECK_LAYOUT ?= $(BRG_BUILD)/final.def
+CHECK_NETLIST ?= $(BRG_BUILD)/final.v
 CHECK_SPEF ?= $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
-SCAN_LAYOUT ?= $(BRG_BUILD)/placed.def
+SCAN_LAYOUT ?= $(CHECK_LAYOUT)
 SCAN_CHAINS ?= $(BRG_BUILD)/7_scan_stitch.log
-SCAN_NETLIST ?= $(CHECKS_BUILD)/scan/brg_chip.v
 
 # Kit views, platform folder first as in the flow
 kit_ref := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -29,10 +30,15 @@ CHECK_MODELS := $(kit_ref)/sg13g2_io/verilog/sg13g2_io.v $(kit_ref)/sg13g2_stdce
   $(kit_ref)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach macro,$(check_macros),$(kit_ref)/sg13g2_sram/verilog/$(macro).v)
 
-# The reset check runs on the RTL until a netlist is named here, with the kit's cell models
-XRESET_FILES ?= $(BRG_RTL) $(CHECK_MODELS)
+# The reset check runs on the RTL and then on these files
+XRESET_FILES ?= $(CHECK_NETLIST) $(CHECK_MODELS)
+BIST_NETLIST ?= $(CHECK_NETLIST)
 
-check_dirs := $(addprefix $(CHECKS_BUILD)/,em ir clock xreset scan)
+# A simulation that runs past this many seconds is stopped and fails
+CHECK_TIMEOUT ?= 1800
+check_simulate = timeout $(CHECK_TIMEOUT) $(SIMULATE)
+
+check_dirs := $(addprefix $(CHECKS_BUILD)/,em ir clock xreset scan bist)
 
 # Every check first runs on its cases under tests/cases/, and each bad input must be rejected with the
 # check's own verdict and the reason named with it, because a crash would also end in a failure.
@@ -42,11 +48,12 @@ reject = if $(1) > $(2) 2>&1; then echo "$(2): the bad input passed"; exit 1; fi
   echo "$(notdir $(2)): rejected as expected"
 
 # A command that must pass: $(1) command, $(2) log, $(3) verdict
-accept = $(1) > $(2) 2>&1 && grep -q "$(3)" $(2) || { tail -n 40 $(2); echo "$(2): failed"; exit 1; }
+accept = $(1) > $(2) 2>&1 && grep -q "$(3)" $(2) || { status=$$?; tail -n 40 $(2); \
+  test $$status -ne 124 || echo "$(2): stopped after $(CHECK_TIMEOUT) s"; echo "$(2): failed"; exit 1; }
 
-.PHONY: checks check-em check-ir check-clock check-xreset check-scan
+.PHONY: checks check-em check-ir check-clock check-xreset check-scan check-bist
 
-checks: check-em check-ir check-clock check-xreset check-scan
+checks: check-em check-ir check-clock check-xreset check-scan check-bist
 
 $(check_dirs):
 	mkdir -p $@
@@ -94,27 +101,30 @@ check-clock: | $(CHECKS_BUILD)/clock
 	  $(call reject,CLOCK_LAYOUT=$(CHECKS_BUILD)/clock/narrow.def $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/narrow.log,CLOCK CHECK FAIL,VIOLATION trunk)
 
 # Four-state reset
-# The bad input is a copy of the RTL with the patch applied, whatever XRESET_FILES names.
+# The bad input is a copy of the RTL with the patch applied.
 xreset_broken := $(CHECKS_BUILD)/xreset/broken
 
 check-xreset: | $(CHECKS_BUILD)/xreset
 	@rm -rf $(xreset_broken) && mkdir -p $(xreset_broken) && cp -r rtl $(xreset_broken)/
 	@patch -s -p1 -d $(xreset_broken) < tests/cases/reset_xcheck/oe_without_reset.patch
-	@$(call reject,$(SIMULATE) scripts/reset_xcheck.sv $(xreset_broken)/rtl/*.sv $(CHECK_MODELS),$(CHECKS_BUILD)/xreset/case_oe_without_reset.log,XRESET FAIL,usb_oe_n_o unknown)
-	@$(call accept,$(SIMULATE) scripts/reset_xcheck.sv $(XRESET_FILES),$(CHECKS_BUILD)/xreset/xreset.rpt,XRESET PASS)
+	@$(call reject,$(check_simulate) scripts/reset_xcheck.sv $(xreset_broken)/rtl/*.sv $(CHECK_MODELS),$(CHECKS_BUILD)/xreset/case_oe_without_reset.log,XRESET FAIL,usb_oe_n_o unknown)
+	@$(call accept,$(check_simulate) scripts/reset_xcheck.sv $(BRG_RTL) $(CHECK_MODELS),$(CHECKS_BUILD)/xreset/rtl.rpt,XRESET PASS)
+	@$(call accept,$(check_simulate) scripts/reset_xcheck.sv $(XRESET_FILES),$(CHECKS_BUILD)/xreset/xreset.rpt,XRESET PASS)
 	@grep -E '^(reset check|XRESET)' $(CHECKS_BUILD)/xreset/xreset.rpt
 
 # Scan shift
-# The netlist is written from the stitched layout, without the bond pads, which have no model.
+# The netlist is written from the routed layout on every run, without the bond pads, which have no
+# model. Its fillers stay in, since the kit models them as empty cells. The layout is not a make
+# prerequisite, because make would then rebuild the flow's stages whenever their inputs changed.
 scan_case := tests/cases/scan_shift
-scan_shift = $(SIMULATE) scripts/scan_shift.sv
+scan_shift = $(check_simulate) scripts/scan_shift.sv
+SCAN_NETLIST := $(CHECKS_BUILD)/scan/brg_chip.v
 
-$(CHECKS_BUILD)/scan/brg_chip.v: $(SCAN_LAYOUT) flow/settings/kit.tcl | $(CHECKS_BUILD)/scan
-	printf '%s\n' 'source flow/settings/kit.tcl' 'read_lef $$tech_lef' 'foreach lef $$cell_lefs { read_lef $$lef }' \
-	  'read_def $(SCAN_LAYOUT)' 'write_verilog -remove_cells {bondpad_70x70} $@' | openroad -no_splash -exit > $(CHECKS_BUILD)/scan/netlist.log 2>&1 \
-	  || { tail -n 20 $(CHECKS_BUILD)/scan/netlist.log; exit 1; }
-
-check-scan: $(SCAN_NETLIST) | $(CHECKS_BUILD)/scan
+check-scan: | $(CHECKS_BUILD)/scan
+	@printf '%s\n' 'source flow/settings/kit.tcl' 'read_lef $$tech_lef' 'foreach lef $$cell_lefs { read_lef $$lef }' \
+	  'read_def $(SCAN_LAYOUT)' 'write_verilog -remove_cells {bondpad_70x70} $(SCAN_NETLIST)' \
+	  | openroad -no_splash -exit > $(CHECKS_BUILD)/scan/netlist.log 2>&1 && test -s $(SCAN_NETLIST) \
+	  || { tail -n 20 $(CHECKS_BUILD)/scan/netlist.log; echo "$(CHECKS_BUILD)/scan/netlist.log: no netlist from $(SCAN_LAYOUT)"; exit 1; }
 	@$(call accept,$(scan_shift) $(scan_case)/brg_chip.v $(CHECK_MODELS) +chains=$(scan_case)/chains.log,$(CHECKS_BUILD)/scan/case_good.log,SCAN PASS)
 	@$(call reject,$(scan_shift) $(scan_case)/brg_chip.v $(CHECK_MODELS) +chains=$(scan_case)/chains_wrong.log,$(CHECKS_BUILD)/scan/case_wrong.log,SCAN FAIL,chain 5 of 4 registers wrong)
 	@$(call reject,$(scan_shift) $(scan_case)/brg_chip.v $(CHECK_MODELS) +chains=$(scan_case)/chains_missing.log,$(CHECKS_BUILD)/scan/case_missing.log,SCAN FAIL,no length for chain 7)
@@ -125,3 +135,20 @@ check-scan: $(SCAN_NETLIST) | $(CHECKS_BUILD)/scan
 	@grep -E '^(scan|SCAN)' $(CHECKS_BUILD)/scan/scan.rpt
 	@awk '/^scan: chain 0 on/ { sub(/, [0-9]+ registers/, ", " ($$6 + 1) " registers") } { print }' $(SCAN_CHAINS) > $(CHECKS_BUILD)/scan/chains_longer.log
 	@$(call reject,$(scan_shift) $(SCAN_NETLIST) $(CHECK_MODELS) +chains=$(CHECKS_BUILD)/scan/chains_longer.log,$(CHECKS_BUILD)/scan/longer.log,SCAN FAIL,chain 0 of)
+
+# Memory BIST in bist mode
+# The bad input is a copy of the kit's 256x48 SRAM model with one cell stuck at 0, which the BIST
+# register must show as a fail of u_offset. Only that macro type is swapped in the model list.
+bist_faulty := $(CHECKS_BUILD)/bist/faulty
+bist_faulty_model := RM_IHPSG13_1P_256x48_c2_bm_bist.v
+bist_faulty_models = $(filter-out %/$(bist_faulty_model),$(CHECK_MODELS)) $(bist_faulty)/$(bist_faulty_model)
+bist_check = $(check_simulate) scripts/bist_check.sv
+
+check-bist: | $(CHECKS_BUILD)/bist
+	@$(call accept,$(bist_check) $(BRG_RTL) $(CHECK_MODELS),$(CHECKS_BUILD)/bist/rtl.rpt,BIST PASS)
+	@rm -rf $(bist_faulty) && mkdir -p $(bist_faulty)
+	@install -m 644 $(kit_ref)/sg13g2_sram/verilog/$(bist_faulty_model) $(bist_faulty)/
+	@patch -s -p1 -d $(bist_faulty) < tests/cases/bist_check/offset_bit_stuck.patch
+	@$(call reject,$(bist_check) $(BIST_NETLIST) $(bist_faulty_models),$(CHECKS_BUILD)/bist/case_offset_bit_stuck.log,BIST FAIL,u_offset failed)
+	@$(call accept,$(bist_check) $(BIST_NETLIST) $(CHECK_MODELS),$(CHECKS_BUILD)/bist/bist.rpt,BIST PASS)
+	@grep -E '^(bist check|BIST)' $(CHECKS_BUILD)/bist/bist.rpt
