@@ -14,6 +14,7 @@ package brg_ref_model_pkg;
     int reads_active[TARGETS];
     brg_cmd blocking_read[TARGETS];
     int cdbs_waiting;
+    int sense_records;
     brg_cmd tmf_pending[TARGETS];
     int unsigned cmd_count;
     int unsigned tsf_count;
@@ -62,7 +63,10 @@ package brg_ref_model_pkg;
         return;
       end
       waits = c.candidate && reads_active[t] > 0;
-      if (slots_used >= slot_limit || tags_used[t] >= SAS_TAGS || (waits && cdbs_waiting >= CDB_RECORDS)) begin
+      // Records that hold sense data are known only while a run keeps them
+      // there on purpose (sense_records), with the status pipe held
+      if (slots_used >= slot_limit || tags_used[t] >= SAS_TAGS
+          || (waits && (cdbs_waiting >= CDB_RECORDS || cdbs_waiting + sense_records >= RECORDS))) begin
         tsf_count++;
         c.status = ST_TASK_SET_FULL;
         expect_sense(c, ST_TASK_SET_FULL, 0);
@@ -195,6 +199,7 @@ package brg_ref_model_pkg;
         blocking_read[t] = null;
       end
       cdbs_waiting = 0;
+      sense_records = 0;
       if (pin) begin
         cmd_count = 0;
         tsf_count = 0;

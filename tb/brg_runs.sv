@@ -372,6 +372,88 @@ module brg_runs (
     while (traffic_threads > 0) #(500.0);
   endtask
 
+  // The host holds an IN pipe's flag low in stretches of several microseconds
+  bit hold_on[4];
+  int hold_loops;
+
+  task automatic hold_loop(int pipe, int hold_min_ns, int hold_max_ns, int open_min_ns, int open_max_ns);
+    hold_loops++;
+    while (hold_on[pipe]) begin
+      usb_hold_in[pipe] = 1;
+      #(rnd_range(hold_min_ns, hold_max_ns));
+      usb_hold_in[pipe] = 0;
+      #(rnd_range(open_min_ns, open_max_ns));
+    end
+    hold_loops--;
+  endtask
+
+  task automatic start_holds(int pipe, int hold_min_ns, int hold_max_ns, int open_min_ns, int open_max_ns);
+    hold_on[pipe] = 1;
+    fork
+      hold_loop(pipe, hold_min_ns, hold_max_ns, open_min_ns, open_max_ns);
+    join_none
+    #(1.0);
+  endtask
+
+  task automatic stop_holds();
+    foreach (hold_on[p]) hold_on[p] = 0;
+    while (hold_loops > 0) #(100.0);
+  endtask
+
+  // The sense pool at its limit. With the status pipe held, sense data stays
+  // in its records, and every command in a slot besides the held reads holds
+  // one, so STATUS tells how many are taken. Waiting reads then get the CDB
+  // records that are left, up to 32 in all, and the next one gets TASK SET
+  // FULL. A record lost earlier in the run shows here.
+  task automatic probe_records();
+    brg_cmd held[$];
+    brg_cmd sensed[$];
+    brg_cmd waiting[$];
+    brg_cmd c;
+    bit [31:0] value;
+    int sense_held;
+    int cdb_free;
+    for (int t = 0; t < TARGETS; t++) begin
+      c = new_read(fresh_tag(), t, 1024, 0);
+      c.hold = 1;
+      host.send(c);
+      held.push_back(c);
+    end
+    foreach (held[i]) await_issued(held[i]);
+    usb_hold_in[1] = 1;
+    for (int i = 0; i < 24; i++) begin
+      c = new_nodata(fresh_tag(), i % TARGETS);
+      give_sense(c, ST_CHECK_CONDITION, 32 - 4 * (i % 3));
+      c.first_delay_ns = 100.0;
+      host.send(c);
+      sensed.push_back(c);
+    end
+    foreach (sensed[i]) while (!sensed[i].responded) #(200.0);
+    #(3000.0);
+    reg_read(REG_STATUS, value);
+    sense_held = int'(value[30:24]) - TARGETS;
+    note($sformatf("%0d records hold sense data with the status pipe held", sense_held));
+    if (sense_held < 0 || sense_held > sensed.size()) fail($sformatf("STATUS %08h with %0d reads held", value, TARGETS));
+    refm.sense_records = sense_held;
+    cdb_free = RECORDS - sense_held < CDB_RECORDS ? RECORDS - sense_held : CDB_RECORDS;
+    for (int i = 0; i <= cdb_free; i++) begin
+      c = new_read(fresh_tag(), i % TARGETS, 1024, 256 * (1 + i % 3));
+      if (i % 2) give_sense(c, ST_CHECK_CONDITION, 4 * (1 + i % 8));
+      host.send(c);
+      waiting.push_back(c);
+    end
+    while (host.out_pipe[0].size() != 0) #(100.0);
+    #(2000.0);
+    reg_check(REG_TSF_COUNT, refm.tsf_count, 32'hFFFF_FFFF, "TSF_COUNT with the records taken");
+    reg_check(REG_CMD_COUNT, refm.cmd_count, 32'hFFFF_FFFF, "CMD_COUNT with the records taken");
+    refm.sense_records = 0;
+    usb_hold_in[1] = 0;
+    foreach (held[i]) held[i].hold = 0;
+    foreach (sensed[i]) await(sensed[i]);
+    foreach (waiting[i]) await(waiting[i]);
+    foreach (held[i]) await(held[i]);
+  endtask
+
   function automatic real mbps(longint unsigned bytes, realtime from_ns, realtime to_ns);
     if (to_ns <= from_ns) return 0.0;
     return real'(bytes) * 1000.0 / (to_ns - from_ns);
@@ -534,7 +616,13 @@ module brg_runs (
     foreach (held[i]) held[i].hold = 0;
     drain();
 
-    // CDB records: one held read per target issued, sixteen waiting, then TASK SET FULL
+    // CDB records: one held read per target issued, sixteen waiting, then TASK
+    // SET FULL. Sense data goes through the lowest record first, and frames
+    // without sense data arrive while the sixteen CDBs are held.
+    x = new_nodata(fresh_tag(), 1);
+    give_sense(x, ST_CHECK_CONDITION, 32);
+    host.send(x);
+    await(x);
     held.delete();
     for (int t = 4; t < 8; t++) begin
       c = new_read(fresh_tag(), t, 1024, 0);
@@ -548,6 +636,12 @@ module brg_runs (
       c.first_delay_ns = 100.0;
       host.send(c);
     end
+    checks.delete();
+    checks.push_back(new_nodata(fresh_tag(), 2));
+    checks.push_back(new_read(fresh_tag(), 3, 2048));
+    checks.push_back(new_write(fresh_tag(), 1, 1024));
+    foreach (checks[i]) host.send(checks[i]);
+    foreach (checks[i]) await(checks[i]);
     c = new_read(fresh_tag(), 6, 1024);
     host.send(c);
     await(c);
@@ -557,6 +651,10 @@ module brg_runs (
     #(2000.0);
     reg_check(REG_STATUS, (CDB_RECORDS + 4) << 24, 32'h7F00_0000, "STATUS slots in use with sixteen reads waiting");
     foreach (held[i]) held[i].hold = 0;
+    drain();
+
+    // CDB and sense records share the pool of 32
+    probe_records();
   endtask
 
   // ------------------------------------------------------------------
@@ -706,6 +804,120 @@ module brg_runs (
     list.push_back(c);
     foreach (list[i]) host.send(list[i]);
     foreach (list[i]) await(list[i]);
+    list.delete();
+
+    closing_order();
+    grant_turns(5);
+    sense_stress(1);
+    drain();
+    probe_records();
+  endtask
+
+  // Sense IUs behind a held data-in pipe. The host stops taking pipe 2 a few
+  // words before the end of each read's data, when the RESPONSE is in and
+  // the Sense IU is ready, and the IU must still wait for the closing pktend.
+  task automatic closing_order();
+    brg_cmd list[$];
+    brg_cmd c;
+
+    // Short read on a packet boundary, short read with a partial packet,
+    // a whole read, and response data instead of sense
+    c = new_read(fresh_tag(), 2, 8192, 2048);
+    give_sense(c, ST_CHECK_CONDITION, 20);
+    c.throttle_at = 2048 - 16;
+    list.push_back(c);
+    c = new_read(fresh_tag(), 3, 4096, 1028);
+    give_sense(c, ST_CHECK_CONDITION, 32);
+    c.throttle_at = 1028 - 8;
+    list.push_back(c);
+    c = new_read(fresh_tag(), 4, 4096);
+    c.throttle_at = 4096 - 64;
+    list.push_back(c);
+    c = new_read(fresh_tag(), 5, 2048, 516);
+    c.status = ST_CHECK_CONDITION;
+    c.datapres = 1;
+    c.response_code = 8'h00;
+    c.throttle_at = 516 - 4;
+    list.push_back(c);
+    foreach (list[i]) begin
+      list[i].response_delay_ns = 0.0;
+      host.send(list[i]);
+      while (!usb_hold_in[2] && !list[i].done) #(10.0);
+      #(8000.0);
+      usb_hold_in[2] = 0;
+      await(list[i]);
+    end
+    list.delete();
+
+    // Pipe 2 held for long stretches under reads on three targets at once
+    start_holds(2, 2000, 5000, 1000, 3000);
+    for (int t = 0; t < 3; t++) begin
+      c = new_read(fresh_tag(), t, 4096, 512 * (t + 1) + 4 * t);
+      if (t != 1) give_sense(c, ST_CHECK_CONDITION, 12 + 8 * t);
+      c.response_delay_ns = 0.0;
+      list.push_back(c);
+    end
+    foreach (list[i]) host.send(list[i]);
+    foreach (list[i]) await(list[i]);
+    stop_holds();
+  endtask
+
+  // Grants go round. With the status pipe held no read is bound, so all
+  // eight targets share six data-in slots. Each target has one read at a
+  // time and sends the next as soon as the last one's RESPONSE has freed its
+  // grant, so reads keep waiting for the slots. A read that waits for its
+  // first grant may see each other target's read pass it once.
+  task automatic grant_turns(int reads);
+    brg_cmd list[$];
+    usb_hold_in[1] = 1;
+    dev.grant_turns = 1;
+    for (int t = 0; t < TARGETS; t++) begin
+      automatic int target = t;
+      fork
+        for (int k = 0; k < reads; k++) begin
+          brg_cmd c = new_read(fresh_tag(), target, 1024, 0);
+          c.first_delay_ns = rnd_range(3000, 6000);
+          host.send(c);
+          list.push_back(c);
+          while (!c.responded) #(100.0);
+        end
+      join_none
+    end
+    #(1.0);
+    while (list.size() < reads * TARGETS) #(500.0);
+    foreach (list[i]) while (!list[i].responded) #(200.0);
+    note($sformatf("a read waiting for its first grant was passed at most %0d times", dev.most_passed));
+    dev.grant_turns = 0;
+    usb_hold_in[1] = 0;
+    foreach (list[i]) await(list[i]);
+  endtask
+
+  // Sense records turn over: CHECK CONDITION with sense data on every target,
+  // reads that wait behind each target's issued read, and the status pipe
+  // held now and then, so that records fill and free out of order
+  task automatic sense_stress(int rounds);
+    brg_cmd list[$];
+    brg_cmd c;
+    start_holds(1, 2000, 6000, 500, 3000);
+    for (int r = 0; r < rounds; r++) begin
+      for (int t = 0; t < TARGETS; t++) begin
+        for (int k = 0; k < 3; k++) begin
+          c = new_read(fresh_tag(), t, 2048, k == 1 ? 516 : 256 * (k + 1));
+          give_sense(c, ST_CHECK_CONDITION, 4 * rnd_range(1, 10));
+          c.first_delay_ns = rnd_range(100, 600);
+          c.response_delay_ns = rnd_range(0, 300);
+          list.push_back(c);
+        end
+        c = new_nodata(fresh_tag(), t, r % 2 ? OP_SYNC_CACHE10 : OP_TEST_UNIT_READY);
+        give_sense(c, ST_CHECK_CONDITION, 4 * rnd_range(1, 8));
+        c.first_delay_ns = rnd_range(100, 3000);
+        list.push_back(c);
+      end
+      foreach (list[i]) host.send(list[i]);
+      foreach (list[i]) await(list[i]);
+      list.delete();
+    end
+    stop_holds();
   endtask
 
   // ------------------------------------------------------------------
@@ -752,6 +964,28 @@ module brg_runs (
     list.push_back(c);
     c = new_write(fresh_tag(), 4, 16384, 8192);
     c.inject = INJ_XFER_EARLY;
+    list.push_back(c);
+
+    // RESPONSEs that break the length rules go ahead of the good one: sense
+    // data not in whole words or longer than any frame can carry, response
+    // data not in whole words or missing, and the reserved datapres 3
+    c = new_nodata(fresh_tag(), 6);
+    give_sense(c, ST_CHECK_CONDITION, 20);
+    c.bad_responses = '{0, 1, 2};
+    list.push_back(c);
+    c = new_read(fresh_tag(), 7, 4096, 2048);
+    give_sense(c, ST_CHECK_CONDITION, 20);
+    c.bad_responses = '{3, 4};
+    list.push_back(c);
+    c = new_nodata(fresh_tag(), 0, OP_SYNC_CACHE10);
+    give_sense(c, ST_CHECK_CONDITION, 20);
+    c.bad_responses = '{5, 6, 7};
+    list.push_back(c);
+
+    // The longest legal RESPONSE, 263 words after its descriptor, carries
+    // 1,000 bytes of sense data, of which the host gets 32
+    c = new_nodata(fresh_tag(), 1);
+    give_sense(c, ST_CHECK_CONDITION, 1000);
     list.push_back(c);
     foreach (list[i]) host.send(list[i]);
     foreach (list[i]) await(list[i]);
@@ -1072,9 +1306,43 @@ module brg_runs (
       host_recovery(2);
       drain();
     end
+    reset_during_sense();
     start_traffic(1024, 8192, 1);
     #(30000.0);
     stop_traffic();
+    drain();
+    probe_records();
+  endtask
+
+  // A USB reset while a RESPONSE with sense data is still arriving. The frame
+  // stops in its sense data and holds a record; the reset ends its command,
+  // and new commands wait for the nexus recovery with their CDBs in records.
+  // The frame then ends and is dropped, and every CDB must reach its target
+  // intact.
+  task automatic reset_during_sense();
+    brg_cmd list[$];
+    brg_cmd c;
+    c = new_nodata(fresh_tag(), 2);
+    give_sense(c, ST_CHECK_CONDITION, 32);
+    c.pause_response_at = 15;
+    sas_hold_paused = 1;
+    sas_paused_seen = 0;
+    host.send(c);
+    while (!sas_paused_seen) #(50.0);
+    #(1000.0);
+    soft_reset(USB_RESET, 0);
+    for (int i = 0; i < 12; i++) begin
+      c = i % 3 == 2 ? new_nodata(fresh_tag(), i % TARGETS) : new_read(fresh_tag(), i % TARGETS, 1024);
+      give_sense(c, ST_CHECK_CONDITION, 4 * (1 + i % 8));
+      list.push_back(c);
+    end
+    foreach (list[i]) host.send(list[i]);
+    while (host.out_pipe[0].size() != 0) #(100.0);
+    #(3000.0);
+    sas_hold_paused = 0;
+    wait_recovery();
+    foreach (list[i]) await(list[i]);
+    drain();
   endtask
 
   task automatic run_reset_all();
@@ -1198,6 +1466,20 @@ module brg_runs (
     for (int t = 0; t < TARGETS; t++)
       reg_check(REG_TARGET_ADDR + 7'(t), {8'h00, 24'(24'h0F_1E2D << t)}, 32'hFFFF_FFFF, $sformatf("TARGET_ADDR%0d", t));
     program_addresses(1);
+
+    // A slow SCK leaves many core cycles between the last command bit and the
+    // ones before it. Addresses end in 0 and in 1, for reads and for writes.
+    u_spi.half_ns = 250.0;
+    reg_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID at a slow SCK");
+    reg_check(REG_BIST, 32'h0, 32'hFFFF_FFFF, "BIST at a slow SCK");
+    reg_write(REG_TARGET_ADDR + 7'd3, 32'h0055_AA33);
+    reg_write(REG_TARGET_ADDR + 7'd6, 32'h00AA_55CC);
+    reg_check(REG_TARGET_ADDR + 7'd2, {8'h00, target_address(2)}, 32'hFFFF_FFFF, "TARGET_ADDR2 at a slow SCK");
+    reg_check(REG_TARGET_ADDR + 7'd3, 32'h0055_AA33, 32'hFFFF_FFFF, "TARGET_ADDR3 at a slow SCK");
+    u_spi.half_ns = 50.0;
+    reg_check(REG_TARGET_ADDR + 7'd6, 32'h00AA_55CC, 32'hFFFF_FFFF, "TARGET_ADDR6 after a slow write");
+    reg_check(REG_TARGET_ADDR + 7'd7, {8'h00, target_address(7)}, 32'hFFFF_FFFF, "TARGET_ADDR7 after a slow write");
+    program_addresses(0);
 
     // Read-only registers ignore writes; CONTROL ignores zeros
     reg_write(REG_ID, 32'h0);

@@ -24,6 +24,11 @@ package brg_sas_device_pkg;
     bit [31:0] rx_words[$];
     bit cut_allowed;
 
+    // While set, a target whose read waits for its first grant may see at
+    // most GRANT_PASS_LIMIT first grants of other targets' reads go ahead
+    bit grant_turns;
+    int most_passed;
+
     function new(brg_scoreboard board, brg_ref_model model);
       sb = board;
       refm = model;
@@ -41,6 +46,10 @@ package brg_sas_device_pkg;
         if (current == null) return;
       end
       else if (pause_percent > 0 && chance(pause_percent)) return;
+      if (current.pause_at == current.index && sas_hold_paused) begin
+        sas_paused_seen = 1;
+        return;
+      end
       if (current.index == 0 && current.words.size() > 1)
         trace_note($sformatf("device sends frame of target %0d: %08h tag %0d%s", current.target, current.words[1],
                              current.words[5][31:16], current.injected ? string'(" (to be discarded)") : string'("")));
@@ -130,6 +139,15 @@ package brg_sas_device_pkg;
       int total = 0;
       int largest = 0;
       int wide = 0;
+      if (grant_turns && targets[t].grant_wanted)
+        for (int k = 0; k < TARGETS; k++)
+          if (k != t && targets[k].grant_wanted) begin
+            targets[k].grants_passed++;
+            if (targets[k].grants_passed > most_passed) most_passed = targets[k].grants_passed;
+            if (targets[k].grants_passed == GRANT_PASS_LIMIT + 1)
+              fail($sformatf("target %0d still waits for its first grant after %0d reads of other targets got theirs", k,
+                             GRANT_PASS_LIMIT + 1));
+          end
       targets[t].on_grant();
       for (int k = 0; k < TARGETS; k++) begin
         total += targets[k].grants;

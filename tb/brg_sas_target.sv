@@ -13,6 +13,9 @@ package brg_sas_target_pkg;
     brg_cmd live[int];
     brg_sas_frame queue[$];
     int grants;
+    int grant_total;
+    bit grant_wanted;
+    int grants_passed;
     brg_cmd read_live;
     bit read_ended;
 
@@ -184,6 +187,8 @@ package brg_sas_target_pkg;
       if (c.candidate) begin
         read_live = c;
         read_ended = 0;
+        grant_wanted = 1;
+        grants_passed = 0;
       end
     endfunction
 
@@ -308,10 +313,13 @@ package brg_sas_target_pkg;
 
     function void on_grant();
       grants++;
+      grant_total++;
+      grant_wanted = 0;
     endfunction
 
     function void on_clear();
       grants = 0;
+      grant_wanted = 0;
       read_ended = 0;
       if (recovery_needed) clear_seen = 1;
     endfunction
@@ -389,8 +397,43 @@ package brg_sas_target_pkg;
       else put(f, c);
     endfunction
 
+    // A RESPONSE of c whose data fields break the length rules. Each is
+    // complete and has a good CRC, and were it taken it would end c with BUSY.
+    function brg_sas_frame bad_response(brg_cmd c, int variant);
+      bit [31:0] payload[$];
+      bit [31:0] shape[4];
+      brg_sas_frame f;
+
+      // datapres, sense data length, response data length, data words
+      case (variant)
+        0: shape = '{2, 17, 0, 5};
+        1: shape = '{2, 19, 0, 5};
+        2: shape = '{2, 30, 0, 8};
+        3: shape = '{2, 1024 + 20, 0, 5};
+        4: shape = '{2, 32'h0001_0014, 0, 5};
+        5: shape = '{1, 0, 6, 2};
+        6: shape = '{1, 0, 0, 0};
+        default: shape = '{3, 20, 0, 5};
+      endcase
+      payload.push_back(32'h0);
+      payload.push_back(32'h0);
+      payload.push_back({16'h0000, 6'b0, shape[0][1:0], ST_BUSY});
+      payload.push_back(32'h0);
+      payload.push_back(shape[1]);
+      payload.push_back(shape[2]);
+      for (int i = 0; i < int'(shape[3]); i++)
+        payload.push_back({sense_byte(c.id, 4 * i), sense_byte(c.id, 4 * i + 1), sense_byte(c.id, 4 * i + 2), sense_byte(c.id, 4 * i + 3)});
+      f = build_frame(index, FT_RESPONSE, 16'(c.sas_tag), 32'h0, payload);
+      f.injected = 1;
+      refm.discard_count++;
+      return f;
+    endfunction
+
     function void queue_response(brg_cmd c);
       brg_sas_frame f = response_frame(16'(c.sas_tag), c.status, c.datapres, c.sense, c.response_code);
+      foreach (c.bad_responses[i]) put(bad_response(c, c.bad_responses[i]), c);
+      if (c.bad_responses.size() != 0) f.not_before_ns = $realtime + SPOIL_PAUSE_NS;
+      f.pause_at = c.pause_response_at;
       put_with_injections(f, c, INJ_RESP_CRC | INJ_RESP_DEST | INJ_RESP_SOURCE | INJ_RESP_LENGTH | INJ_RESP_TAG
                                 | INJ_RESP_TYPE | INJ_RESP_LONG | INJ_RESP_BIG_TAG | INJ_TMF_TAG);
     endfunction

@@ -54,7 +54,7 @@ package brg_scoreboard_pkg;
     endfunction
 
     // Sense IU
-    function void sense_iu(bit [15:0] tag, bit [7:0] status, bit [7:0] sense[$]);
+    function void sense_iu(bit [15:0] tag, bit [7:0] status, bit [7:0] sense[$], realtime first_ns);
       brg_cmd c = find_command(tag);
       if (c == null) begin
         fail($sformatf("Sense IU with tag %04h (status %02h) matches no open command", tag, status));
@@ -75,6 +75,12 @@ package brg_scoreboard_pkg;
             break;
           end
       if (c.candidate) c.in_bytes_at_sense = c.in_bytes;
+      if (c.candidate && c.accepted && c.exp_in_bytes > 0 && !c.killed && !c.aborted) begin
+        if (c.in_bytes != c.exp_in_bytes)
+          fail($sformatf("Sense IU of %s after %0d of its %0d data-in bytes", c.name(), c.in_bytes, c.exp_in_bytes));
+        else if (c.in_pktend_ns == 0 || c.in_pktend_ns >= first_ns)
+          fail($sformatf("Sense IU of %s started before the pktend that closes its data-in", c.name()));
+      end
       finish(c);
     endfunction
 
@@ -200,12 +206,18 @@ package brg_scoreboard_pkg;
         fail($sformatf("data-in of %s: word of offset %0d where offset %0d was due", c.name(), offset, c.in_bytes));
       c.in_bytes += 4;
       c.in_closed = 0;
+      c.in_pktend_ns = 0;
+      if (c.throttle_at >= 0 && c.in_bytes >= c.throttle_at) begin
+        usb_hold_in[2] = 1;
+        c.throttle_at = -1;
+      end
       if (c.in_bytes > c.data_bytes) fail($sformatf("data-in of %s exceeds the %0d bytes its target sent", c.name(), c.data_bytes));
       if (c.aborted && c.done && !c.may_complete) fail($sformatf("data-in of %s after its abort completed", c.name()));
       if (late(c)) fail($sformatf("data-in of %s after the reset that ended it", c.name()));
-      if (c.in_bytes_at_sense >= 0 && (c.in_bytes - c.in_bytes_at_sense) / 2 > PIPE_SKEW_WORDS)
-        fail($sformatf("data-in of %s continues %0d bytes after its Sense IU", c.name(), c.in_bytes - c.in_bytes_at_sense));
-      if (!c.read_ready && c.in_bytes / 2 > PIPE_SKEW_WORDS)
+      if (c.in_bytes_at_sense >= 0 && !c.killed && !c.aborted)
+        fail($sformatf("data-in of %s continues after its Sense IU", c.name()));
+      if (usb_hold_in[1]) c.status_held = 1;
+      if (!c.read_ready && !c.status_held && c.in_bytes / 2 > PIPE_SKEW_WORDS)
         fail($sformatf("data-in of %s reached %0d bytes before its Read Ready", c.name(), c.in_bytes));
     endfunction
 
@@ -216,6 +228,11 @@ package brg_scoreboard_pkg;
         fail($sformatf("short packet inside the data-in of %s at %0d of %0d bytes", din_current.name(), din_current.in_bytes,
                        din_current.data_bytes));
       din_current.in_closed = 1;
+    endfunction
+
+    // pktend on pipe 2 closes the data-in of the read whose words came last
+    function void data_in_pktend();
+      if (din_current != null) din_current.in_pktend_ns = $realtime;
     endfunction
 
     // The host dropped what it had of the data-in pipe (reset of the USB side)

@@ -7,6 +7,7 @@ package brg_tb_pkg;
   localparam int SLOTS = 48;
   localparam int SAS_TAGS = 32;
   localparam int CDB_RECORDS = 16;
+  localparam int RECORDS = 32;
   localparam int DIN_SLOTS = 8;
   localparam bit [15:0] TMF_TAG = 16'h0020;
   localparam bit [15:0] ITNR_TAG = 16'h0021;
@@ -19,10 +20,15 @@ package brg_tb_pkg;
   localparam int SOFT_RESET_CYCLES = 1024;
   localparam int WREADY_LIMIT = 9;
 
-  // Words of one pipe that may still follow an IU of another pipe at the pins.
-  // The bridge writes the data-in words into its crossing FIFO before the Sense
-  // IU, but the port serves the pipes in turn, so a FIFO's worth can trail.
+  // Data-in words that may reach the pins before their Read Ready, because the
+  // port serves the pipes in turn (unbounded while the host holds the status
+  // pipe). A Sense IU has no such allowance: it must follow the pipe 2 pktend
+  // that closes its read's data.
   localparam int PIPE_SKEW_WORDS = 256;
+
+  // First grants of other targets' reads that may go ahead of a read waiting
+  // for its own: one turn of the other targets
+  localparam int GRANT_PASS_LIMIT = TARGETS - 1;
 
   // SPI registers
   localparam bit [6:0] REG_ID = 7'h00;
@@ -124,12 +130,15 @@ package brg_tb_pkg;
   int usb_capacity[4] = '{0, 2048, 2048, 0};
   int usb_drain[4] = '{0, 4, 4, 0};
   bit usb_hold_out[4];
+  bit usb_hold_in[4];
   int usb_open_words[4];
   realtime usb_watch_ns = -1;
   realtime usb_first_access_ns;
   realtime sas_watch_ns = -1;
   realtime sas_open_ns;
   int sas_tx_rdy_drop_percent;
+  bit sas_hold_paused;
+  bit sas_paused_seen;
   int unsigned progress;
 
   // Bench random numbers, identical in every simulator
@@ -289,6 +298,9 @@ package brg_tb_pkg;
     bit stale_after_abort;
     int unsigned inject;
     int inject_frame;
+    int bad_responses[$];
+    int pause_response_at = -1;
+    int throttle_at = -1;
 
     // Prediction
     expect_e expect_kind = EXPECT_NONE;
@@ -320,6 +332,8 @@ package brg_tb_pkg;
     int in_bytes;
     bit in_closed;
     int in_bytes_at_sense = -1;
+    realtime in_pktend_ns;
+    bit status_held;
     bit out_ended;
     int out_received;
     bit task_seen;
@@ -377,6 +391,7 @@ package brg_tb_pkg;
     brg_cmd ends;
     realtime not_before_ns;
     int index;
+    int pause_at = -1;
   endclass
 
   // Control codes of every word of an item

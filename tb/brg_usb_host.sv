@@ -106,6 +106,12 @@ package brg_usb_host_pkg;
       sb.data_in_word({din_upper, word});
     endfunction
 
+    // pktend on the data-in pipe, with its last word or alone
+    function void data_in_pktend();
+      if (din_half) return;
+      sb.data_in_pktend();
+    endfunction
+
     // A packet of an IN pipe was committed
     function void in_commit(int pipe, bit full);
       if (pipe == 1) begin
@@ -156,7 +162,7 @@ package brg_usb_host_pkg;
             if (i < length) sense.push_back(b);
             else if (b != 0) fail($sformatf("Sense IU tag %04h: pad byte %0d is %02h", tag, i, b));
           end
-          sb.sense_iu(tag, w[1][15:8], sense);
+          sb.sense_iu(tag, w[1][15:8], sense, status_first_ns);
         end
         IU_RESPONSE: begin
           if (w.size() != 2) begin

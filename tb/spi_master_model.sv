@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// SPI master, mode 0, 10 MHz
+// SPI master, mode 0, 10 MHz unless a run slows it
 module spi_master_model (
   output logic sck,
   output logic cs_n,
@@ -8,7 +8,7 @@ module spi_master_model (
 );
   import brg_tb_pkg::*;
 
-  localparam real HALF_NS = 50.0;
+  real half_ns = 50.0;
   localparam real CS_HIGH_NS = 110.0;
 
   bit busy;
@@ -21,6 +21,9 @@ module spi_master_model (
     cs_n = 1;
     mosi = 0;
   end
+
+  // MISO may change only after a falling SCK
+  always @(miso) if (!cs_n && sck) fail($sformatf("spi_miso_o changed to %b while SCK was high", miso));
 
   function automatic void check_miso(string where);
     if (miso !== 1'b0) fail($sformatf("spi_miso_o is %b %s", miso, where));
@@ -46,7 +49,7 @@ module spi_master_model (
       cs_fall_ns = $realtime;
       for (int i = 0; i < request_bits; i++) begin
         mosi = i < 40 ? out_bits[39 - i] : 1'b0;
-        #(HALF_NS);
+        #(half_ns);
         sck = 1;
         last_edge_ns = $realtime;
         if (i >= 8 && i < 40 && !request_command[7]) begin
@@ -54,22 +57,23 @@ module spi_master_model (
           if (miso !== 1'b0 && miso !== 1'b1) fail($sformatf("spi_miso_o unknown at data bit %0d", i - 8));
         end
         else if (i < 40) check_miso(i < 8 ? string'("during the command byte") : string'("during write data"));
-        #(HALF_NS);
+        #(half_ns);
         sck = 0;
       end
-      #(HALF_NS / 5);
+      #(10.0);
       cs_n = 1;
       cs_rise_ns = $realtime;
       mosi = 0;
       #(CS_HIGH_NS);
       check_miso("between frames");
       answer = value;
+      progress++;
       request = 0;
     end
   end
 
   task automatic frame(input bit [7:0] command, input bit [31:0] data, input int bits, output bit [31:0] value);
-    while (busy) #(HALF_NS);
+    while (busy) #(50.0);
     busy = 1;
     request_command = command;
     request_data = data;

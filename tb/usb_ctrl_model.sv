@@ -131,6 +131,7 @@ module usb_ctrl_model (
           open_words[pipe]++;
           progress++;
           host.in_word(pipe, sample_dq);
+          if (sample_pktend_n === 1'b0 && pipe == 2) host.data_in_pktend();
           if (sample_pktend_n === 1'b0) commit(pipe, open_words[pipe] == PACKET_WORDS);
           else if (open_words[pipe] == PACKET_WORDS) commit(pipe, 1);
         end
@@ -141,7 +142,10 @@ module usb_ctrl_model (
         if (sample_rd_n === 1'b0) fail("usb_pktend_n_o low together with usb_rd_n_o");
         else if (pipe == 0) fail("pktend on the command pipe");
         else if (pipe == 3) host.dataout_pktend();
-        else if (open_words[pipe] > 0) commit(pipe, 0);
+        else begin
+          if (pipe == 2) host.data_in_pktend();
+          if (open_words[pipe] > 0) commit(pipe, 0);
+        end
       end
     end
 
@@ -163,8 +167,8 @@ module usb_ctrl_model (
       flag[0] <= host.out_pipe[0].size() >= 2 && !usb_hold_out[0];
       flag[3] <= host.out_pipe[3].size() >= 2 && !usb_hold_out[3];
     end
-    flag[1] <= usb_capacity[1] - level[1] >= 2;
-    flag[2] <= usb_capacity[2] - level[2] >= 2;
+    flag[1] <= usb_capacity[1] - level[1] >= 2 && !usb_hold_in[1];
+    flag[2] <= usb_capacity[2] - level[2] >= 2 && !usb_hold_in[2];
     flag_prev_edge = flag_this_edge;
   end
 endmodule
