@@ -138,10 +138,11 @@ covered" means that no such run exists yet.
        more, so the trunk must cross an SRAM.
      - medium
      - Order ``u_sense``, ``u_offset``, gap, ``u_nexus``, which puts the
-       gap at core x 1,013 to 1,276 um, and the trunk runs south in the
+       gap at core x 1,018 to 1,390 um, and the trunk runs south in the
        40 um column gap on Metal4.
-     - Floorplan check script (macro orientation and pin room). The gap
-       under the clock pads and the trunk route are not yet covered
+     - Floorplan check script (macro orientation and pin room); the
+       macro stage stops unless the core_clk pad lies over the gap;
+       ``make check-clock`` (insertion from the pad and trunk width)
    * - B3
      - The plan quoted the EM limits as LEF values although they were
        already derated, so applying 60% to them would check against 36%.
@@ -150,8 +151,8 @@ covered" means that no such run exists yet.
        the LEF and derates once. The reading of a cut layer's limit per um2
        was not taken, because the SG13G2 process specification, section on
        maximum current densities, gives Via1 to TopVia2 in mA per via.
-     - Not yet covered (the EM script, which must fail once on an
-       undersized strap, is not written)
+     - ``make check-em``, which rejects an undersized strap, a malformed
+       file, a file without currents and an unclassified segment
    * - B4
      - At the fast corner the forwarded clock's rise reaches its pin at
        1.96 ns and the data's fall at 1.63 ns, so a 0 ns minimum output

@@ -4,10 +4,8 @@ Hoddesdonite-BRG integration notes
 Hoddesdonite-BRG is delivered as a complete chip in IHP SG13G2: the core, the
 pad ring, the seal ring and metal fill. It connects a USB 3 device controller
 (16-bit slave FIFO, 100 MHz) to a SAS link-layer device (16 bits each way,
-50 MHz DDR) and is configured over SPI. The die is square, about 2,770 um on a
-side, with 89 pads. The die size is an estimate until the outline is fixed at
-RTL freeze. The behavior at every pin is specified in *Hoddesdonite-BRG
-interface*.
+50 MHz DDR) and is configured over SPI. The die is 2,888 um square, with 89
+pads. The behavior at every pin is specified in *Hoddesdonite-BRG interface*.
 
 Pads
 ----
@@ -314,11 +312,11 @@ Hand-off views
 The Makefile builds every view from a clean checkout of the repository with
 the installed tools. The pad list and pin order are the tables above.
 
-Not yet delivered
------------------
+Open items
+----------
 
-At this revision the RTL of several units is still being written and no
-layout has been built. None of the views above exists yet, and the die size,
-pad pitch and chain lengths are estimates or open. The IR and EM reports, the
-BIST simulation of the final netlist and the sign-off run are still to come.
-The state of each check is kept in the repository's run records.
+Every view above is built and has been through a whole sign-off run. The
+design is not signed off yet: the run's DRC still marks fill shapes closer than
+0.42 um to each other on Metal2 to Metal5, and the data pads carry 10.29 pF
+against delay tables that end at 10 pF. The state of each check is kept in the
+repository's run records.

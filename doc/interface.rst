@@ -497,7 +497,9 @@ RESPONSE never overtakes its DATA.
 The bridge sends GRANT(*t*) only for a data-in slot that it reserves. The read
 that holds the data-in pipe may use every slot not granted to or held by other
 targets. Every other target may hold at most one granted or staged slot, and
-all other targets together at most 6 of the 8. After a read's RESPONSE, the
+all other targets together at most 6 of the 8. Free slots go to the other
+targets round robin, so a read that waits for its first grant is passed by at
+most one grant of each other target. After a read's RESPONSE, the
 unused grants of its target are cancelled with CLEAR(*t*), sent before any
 later COMMAND frame to *t*, and their slots are returned. The same holds after
 the RESPONSE to an ABORT TASK of a read.
@@ -769,6 +771,8 @@ DISCARD_COUNT. The bridge discards a frame with:
 * an XFER_RDY at a wrong offset or while a window is open
 * more than 263 words after its descriptor
 * a length that is not whole words
+* a RESPONSE with datapres 3, with a sense or response data length of 1,024
+  bytes or more, or with datapres 1 and a response data length of 0
 
 Registers
 ---------

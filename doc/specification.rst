@@ -497,13 +497,15 @@ Die and core
 ~~~~~~~~~~~~
 
 Utilization is counted as cell and macro area over the core area less the
-keep-out, and starts at 52%.
+keep-out, and starts at 52%. The outline was fixed at RTL freeze from the scan
+netlist, which is the synthesized netlist with every flip-flop counted at the
+area of the scan twin that replaces it. The floorplan stage computes it and
+prints the figures (``1_floorplan.log``).
 
-The cell area is an estimate. The 6,500 scan flops are ``sg13g2_sdfrbp_1`` at
-68.9 um2, which is 0.45 mm2. The other 24,500 of the 31,000 placed cells
-average about 12 um2 and add 0.30 mm2, so the cells take about 0.75 mm2.
-
-The macro area comes from the LEF sizes in the memory table:
+The plan estimated 0.75 mm2 of cells for about 31,000 placed cells. The scan
+netlist of the frozen RTL has 49,505 cells, 10,132 of them flip-flops, and
+1,007,816 um2 of cell area. The macro area comes from the LEF sizes in the
+memory table:
 
 .. list-table::
    :header-rows: 1
@@ -528,27 +530,29 @@ The macro area comes from the LEF sizes in the memory table:
      -
      - 1,418,720
 
-That is 1.419 mm2. The core area is then
+The core area is then
 
-    (0.75 + 1.419) mm2 / 0.52 + 0.25 mm x 0.25 mm = 4.171 + 0.063 = 4.233 mm2,
+    (1.008 + 1.419) mm2 / 0.52 + 0.25 mm x 0.25 mm = 4.667 + 0.063 = 4.730 mm2,
 
-so the core is about 2,060 um square. The core edge lies 355 um inside the die
-edge: 70 um of seal ring offset, a 70 um bond pad, the 180 um pad and a 35 um
-core ring. The die is therefore 2,060 + 2 x 355 = 2,770 um square. The outline
-is fixed from the scan netlist's area at RTL freeze, and these figures are
-replaced then.
+so the core side is 2,174.6 um. It is wider than the north row of 1P macros
+and their 200 um gap (1,997.6 um), so the area decides. Rounded up to whole
+sites and rows, the core is 2,174.88 um by 2,177.28 um. Its edge lies about
+356 um inside the die edge: 70 um of seal ring offset, a 70 um bond pad, the
+180 um pad and a 35 um core ring, plus the rounding to the site grid. The die
+is 2,888 um square, with the core at (356.64, 355.32) um.
 
 The central island is 2 x 685.49 + 40 = 1,411 um wide and 4 x 219.77 + 2 x 80
 + 20 = 1,059 um high, with 20 um between the data-out and data-in pairs,
-whose pins face away from that gap. On the north edge ``u_sense`` and
-``u_offset`` take core x 0 to 1,013 um and ``u_nexus`` core x 1,276 to 2,060
-um, which leaves the gap from 1,013 to 1,276 um. With the island centered, its
-column gap lies at core x 1,010 to 1,050 um, under the west end of that gap.
+whose pins face away from that gap. It spans core x 499 to 1,910 um. On the
+north edge ``u_sense`` takes core x 0 to 417 um, ``u_offset`` 5 um further
+east takes 422 to 1,018 um, and ``u_nexus`` takes 1,390 to 2,175 um, which
+leaves the gap from 1,018 to 1,390 um. The island's column gap lies at core x
+1,184 to 1,224 um, under that gap.
 
 Pad pitch
 ~~~~~~~~~
 
-Each side has 2,770 - 2 x (70 + 70 + 180) = 2,130 um of pad row between the
+Each side has 2,888 - 2 x (70 + 70 + 180) = 2,248 um of pad row between the
 180 um corner cells. The pads are 80 um wide.
 
 .. list-table::
@@ -561,24 +565,24 @@ Each side has 2,770 - 2 x (70 + 70 + 180) = 2,130 um of pad row between the
      - Filler left (um)
    * - north
      - 24
-     - 88.8
-     - 210
+     - 93.7
+     - 328
    * - west
      - 22
-     - 96.8
-     - 370
+     - 102.2
+     - 488
    * - east
      - 23
-     - 92.6
-     - 290
+     - 97.7
+     - 408
    * - south
      - 20
-     - 106.5
-     - 530
+     - 112.4
+     - 648
 
 On the north ``core_clk_i`` is the fourteenth pad from the west. At an even
-pitch its centre lies at die x 320 + 13.5 x 88.75 = 1,518 um, which is core x
-1,163 um and inside the macro gap.
+pitch its centre lies at die x 320 + 13.5 x 93.67 = 1,585 um, which is core x
+1,228 um and inside the macro gap.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~
