@@ -23,6 +23,12 @@ set layer_adjustments {
     TopMetal1 0.0
 }
 
+# Routing clearance over the staging island's upper edge (um, from the banks' top edge), on the
+# layers that run along it below TopMetal1
+set island_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set island_clearance 1.0
+set island_clearance_layers {Metal2 Metal3 Metal4 Metal5}
+
 # Antenna repair
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
