@@ -84,8 +84,9 @@ check-ir: | $(CHECKS_BUILD)/ir
 	@cat $(CHECKS_BUILD)/ir/ir.rpt
 
 # Core clock insertion and trunk width
-# The bad input is a copy of the layout in which the trunk net with the most wide segments is drawn
-# at the default width.
+# The bad inputs are a copy of the layout in which the trunk net with the most wide segments is drawn
+# at the default width, and a test tree with one narrow piece that runs past the end of a wide wire.
+# A narrow piece wholly inside the wide wire must pass and be named as such.
 clock_case = CLOCK_NAME=case_clk CLOCK_PORT=clk CLOCK_SDC=tests/cases/clock_check/tree.sdc
 narrowed_net = awk '/^trunk: .* width / && !/pin taper/ { count[$$2]++ } END { for (net in count) if (count[net] > most) { most = count[net]; name = net }; print name }'
 
@@ -94,6 +95,12 @@ check-clock: | $(CHECKS_BUILD)/clock
 	@$(call accept,$(clock_case) CLOCK_LAYOUT=tests/cases/clock_check/tree.def $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/case_tree.log,CLOCK CHECK PASS)
 	@awk -v net=trunk -f tests/cases/clock_check/narrow_trunk.awk tests/cases/clock_check/tree.def > $(CHECKS_BUILD)/clock/case_narrow.def
 	@$(call reject,$(clock_case) CLOCK_LAYOUT=$(CHECKS_BUILD)/clock/case_narrow.def $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/case_narrow.log,CLOCK CHECK FAIL,VIOLATION trunk)
+	@sed 's/^\( *\)NEW Metal3 ( 13000 20000 ) ( 43200 \* )$$/&\n\1NEW Metal3 TAPER ( 20000 20000 ) ( 20030 * )/' tests/cases/clock_check/tree.def > $(CHECKS_BUILD)/clock/case_within.def
+	@grep -q '20030' $(CHECKS_BUILD)/clock/case_within.def
+	@$(call accept,$(clock_case) CLOCK_LAYOUT=$(CHECKS_BUILD)/clock/case_within.def $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/case_within.log,CLOCK CHECK PASS)
+	@grep -q 'inside a wide segment' $(CHECKS_BUILD)/clock/case_within.log
+	@sed 's/^\( *\)NEW Metal3 ( 13000 20000 ) ( 43200 \* )$$/&\n\1NEW Metal3 TAPER ( 43200 20000 ) ( 46000 * )/' tests/cases/clock_check/tree.def > $(CHECKS_BUILD)/clock/case_overhang.def
+	@$(call reject,$(clock_case) CLOCK_LAYOUT=$(CHECKS_BUILD)/clock/case_overhang.def $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/case_overhang.log,CLOCK CHECK FAIL,VIOLATION trunk: trunk Metal3)
 	@$(call accept,CLOCK_LAYOUT=$(CHECK_LAYOUT) CLOCK_SPEF=$(wildcard $(CHECK_SPEF)) $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/clock.rpt,CLOCK CHECK PASS)
 	@grep -E '^(clock check|insertion|trunk: [0-9])' $(CHECKS_BUILD)/clock/clock.rpt
 	@net=$$($(narrowed_net) $(CHECKS_BUILD)/clock/clock.rpt); \

@@ -146,8 +146,9 @@ proc trunk_below {net} {
 }
 
 proc touches_cell {box cells} {
+    lassign $box x0 y0 x1 y1
     foreach cell $cells {
-        if {[$box xMin] <= [$cell xMax] && [$cell xMin] <= [$box xMax] && [$box yMin] <= [$cell yMax] && [$cell yMin] <= [$box yMax]} {
+        if {$x0 <= [$cell xMax] && [$cell xMin] <= $x1 && $y0 <= [$cell yMax] && [$cell yMin] <= $y1} {
             return 1
         }
     }
@@ -169,10 +170,19 @@ if {$port eq "NULL"} {
 # Widths of the routed segments, each against twice its layer's minimum width
 # The router narrows a wide net to the layer's default width where it enters a cell pin, which is
 # itself that narrow. A segment of such a taper that overlaps the cell is listed but not counted.
+# The router also writes a narrow piece a few nanometres long where a wide wire meets a via; a
+# narrow segment that lies wholly inside a wide segment of the same net on the same layer adds no
+# narrow metal, and is listed but not counted either.
 set segments 0
 set tapers 0
+set covered 0
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
+proc inside {box other} {
+    lassign $box x0 y0 x1 y1
+    lassign $other u0 v0 u1 v1
+    expr {$u0 <= $x0 && $x1 <= $u1 && $v0 <= $y0 && $y1 <= $v1}
+}
 foreach net $trunk {
     set name [$net getName]
     set wire [$net getWire]
@@ -186,6 +196,9 @@ foreach net $trunk {
         continue
     }
     set cells [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }]
+    # The net's segments first: box, layer, whether the path is a taper, and the wide ones by layer
+    set items {}
+    set wide {}
     set walker [odb::dbWirePathItr]
     $walker begin $wire
     while {[$walker getNextPath $path]} {
@@ -195,22 +208,43 @@ foreach net $trunk {
             if {[$box isVia]} continue
             set layer [$shape cget -layer]
             set width [expr {min([$box getDX], [$box getDY])}]
+            set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             set need [expr {$width_factor * [$layer getMinWidth]}]
-            incr segments
-            set text [format "%s %s (%.3f %.3f) (%.3f %.3f) width %.3f um, at least %.3f um" $name [$layer getName] \
-                [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [um $width] [um $need]]
-            if {$width < $need && $tapered && [touches_cell $box $cells]} {
-                puts "trunk: $text, pin taper"
-                incr tapers
-            } elseif {$width < $need} {
-                fault "trunk: $text"
-            } else {
-                puts "trunk: $text"
+            lappend items [list $box $layer $tapered $width $need]
+            if {$width >= $need} {
+                dict lappend wide [$layer getName] $box
             }
         }
     }
+    foreach item $items {
+        lassign $item box layer tapered width need
+        incr segments
+        lassign $box x0 y0 x1 y1
+        set text [format "%s %s (%.3f %.3f) (%.3f %.3f) width %.3f um, at least %.3f um" $name [$layer getName] \
+            [um $x0] [um $y0] [um $x1] [um $y1] [um $width] [um $need]]
+        set within 0
+        if {$width < $need && [dict exists $wide [$layer getName]]} {
+            foreach other [dict get $wide [$layer getName]] {
+                if {[inside $box $other]} {
+                    set within 1
+                    break
+                }
+            }
+        }
+        if {$width < $need && $tapered && [touches_cell $box $cells]} {
+            puts "trunk: $text, pin taper"
+            incr tapers
+        } elseif {$width < $need && $within} {
+            puts "trunk: $text, inside a wide segment"
+            incr covered
+        } elseif {$width < $need} {
+            fault "trunk: $text"
+        } else {
+            puts "trunk: $text"
+        }
+    }
 }
-puts "trunk: [llength $trunk] nets, $segments segments, $tapers of them pin tapers"
+puts "trunk: [llength $trunk] nets, $segments segments, $tapers of them pin tapers, $covered inside wide segments"
 if {!$segments} {
     fault "trunk: no routed segment found from $clock_port"
 }
