@@ -91,14 +91,18 @@ for {set round 1} {$round <= $eco_delay_rounds} {incr round} {
     puts "eco: round $round, $added delay cells"
     if {!$added} break
 }
-# Scan inputs that sign-off finds short of hold
+# Data pins that sign-off finds short of hold
 # Sign-off extracts the wide upper clock levels with more capacitance than the flow does, so a few
-# scan links whose clock comes late read less hold there. Each listed pin gets one delay cell, which
-# costs nothing in functional mode and leaves shift setup tens of ns in hand.
+# links whose capture clock comes late read less hold there. Each listed pin gets one delay cell. On
+# a scan pin it costs nothing in functional mode and leaves shift setup tens of ns in hand. A
+# functional pin must keep the setup that the other delay cells need.
 foreach pin $eco_signoff_hold_pins {
+    if {[string match */D $pin] && [setup_through [get_pins $pin]] < $eco_delay_setup_cost} {
+        error "eco: $pin has less than $eco_delay_setup_cost ns of setup for a delay cell"
+    }
     insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] -buffer_name signoff_hold -net_name signoff_hold
 }
-puts "eco: [llength $eco_signoff_hold_pins] scan inputs delayed for sign-off's hold"
+puts "eco: [llength $eco_signoff_hold_pins] data pins delayed for sign-off's hold"
 
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

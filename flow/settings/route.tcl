@@ -109,14 +109,17 @@ set eco_delay_cell sg13g2_dlygate4sd3_1
 set eco_delay_setup_cost 1.2
 set eco_delay_rounds 4
 
-# Scan data pins that sign-off timed under 0.03 ns of hold at the fast corner, where the flow read
-# 0.12 ns and more: -0.015, -0.007, +0.017, +0.017 and +0.027 ns, in this order (run route6)
+# Data pins that sign-off timed under 0.03 ns of hold at the fast corner, where the flow read 0.12 ns
+# and more. The five scan pins read -0.015, -0.007, +0.017, +0.017 and +0.027 ns, in this order (run
+# route6). The stage_ctl[2] pin read -0.009 ns after the island clearance moved the trunk's wires
+# (whole sign-off of 16f35c4), where its capture clock comes 0.37 ns after the launch.
 set eco_signoff_hold_pins {
     u_core.u_rst_ctl.count[28]$_DFFE_PP0P_/SCD
     u_core.u_rst_ctl.count[29]$_DFFE_PP0P_/SCD
     u_core.u_stage_buf.u_dout1.rd_data[7]$_DFF_P_/SCD
     u_core.u_ssp_rx.crc[23]$_DFFE_PP1P_/SCD
     u_core.u_mbist.wait_count[1]$_DFFE_PP0P_/SCD
+    u_core.u_ssp_tx.stage_ctl[2]$_DFF_PP0_/D
 }
 
 # Scan-in hold in shift mode
