@@ -538,17 +538,18 @@ module brg_runs (
     brg_cmd c;
     brg_cmd x;
 
-    // Every slot taken: per target an issued read, writes, and a read that
-    // waits for the first. All are held at their RESPONSE, and on release
-    // every slot is bound to a pipe in turn.
+    // Every slot taken: per target an issued read, a read that waits for the
+    // first, and writes. All are held at their RESPONSE, and on release every
+    // slot is bound to a pipe in turn. The writes take the upper slots, where
+    // their XFER_RDYs stay pending while the reads' RESPONSEs arrive.
     for (int i = 0; i < SLOTS; i++) begin
-      if (i < TARGETS || i >= SLOTS - TARGETS) c = new_read(fresh_tag(), i % TARGETS, 1024);
+      if (i < 2 * TARGETS) c = new_read(fresh_tag(), i % TARGETS, 1024);
       else c = new_write(fresh_tag(), i % TARGETS, 64);
       c.hold = 1;
       host.send(c);
       held.push_back(c);
     end
-    for (int i = 0; i < SLOTS - TARGETS; i++) await_issued(held[i]);
+    foreach (held[i]) if (i < TARGETS || i >= 2 * TARGETS) await_issued(held[i]);
     while (host.out_pipe[0].size() != 0) #(100.0);
     #(2000.0);
     reg_check(REG_STATUS, SLOTS << 24, 32'h7F00_0000, "STATUS slots in use, all slots taken");
@@ -1307,11 +1308,64 @@ module brg_runs (
       drain();
     end
     reset_during_sense();
+    reset_with_sense_held();
     start_traffic(1024, 8192, 1);
     #(30000.0);
     stop_traffic();
     drain();
     probe_records();
+  endtask
+
+  // A SAS reset while one target's commands hold sense data behind the held
+  // status pipe. When the target's recovery ends, the ended commands give
+  // their records back while the commands that waited for the recovery are
+  // issued and give back their CDB records. Spacers take the slot below each
+  // run of ended commands and are freed before the reset, so the waiting
+  // commands land there and the two kinds of release meet. probe_records
+  // afterwards shows a lost record.
+  task automatic reset_with_sense_held();
+    brg_cmd spacers[$];
+    brg_cmd ended[$];
+    brg_cmd waiting[$];
+    brg_cmd c;
+    int t = 5;
+    for (int group = 0; group < 3; group++) begin
+      c = new_nodata(fresh_tag(), t);
+      c.hold = 1;
+      host.send(c);
+      spacers.push_back(c);
+      for (int i = 0; i < 8; i++) begin
+        c = new_nodata(fresh_tag(), t);
+        give_sense(c, ST_CHECK_CONDITION, 32);
+        c.hold = 1;
+        host.send(c);
+        ended.push_back(c);
+      end
+    end
+    foreach (ended[i]) await_issued(ended[i]);
+    foreach (spacers[i]) spacers[i].hold = 0;
+    foreach (spacers[i]) await(spacers[i]);
+    usb_hold_in[1] = 1;
+    foreach (ended[i]) ended[i].hold = 0;
+    foreach (ended[i]) while (!ended[i].responded) #(200.0);
+    #(2000.0);
+
+    // The spacers' slots go to the commands sent during the reset
+    fork
+      soft_reset(SAS_RESET, 0);
+      begin
+        while (!sas_quiet) #(100.0);
+        usb_hold_in[1] = 0;
+        repeat (spacers.size()) begin
+          c = new_nodata(fresh_tag(), t);
+          host.send(c);
+          waiting.push_back(c);
+        end
+      end
+    join
+    wait_recovery();
+    foreach (waiting[i]) await(waiting[i]);
+    drain();
   endtask
 
   // A USB reset while a RESPONSE with sense data is still arriving. The frame
