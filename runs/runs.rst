@@ -9,6 +9,11 @@ parasitics estimated before detailed routing and extracted after it; sign-off's 
 hold is the worst hold slack in ns, overflow is the global router's, DRC is the router's
 marker count, and area is the placed cell area without macros and pads.
 
+The runs from ``routed_trunk_rule`` to ``routed_signoff_hold`` were made on commits of a working
+history that was not kept (shown in italics). Their changes were committed again as ``097003d``
+(synthesis) and ``dfa5cf2`` (flow), and the flow at ``389f6c8`` rebuilt the layout of
+``routed_signoff_hold`` with the same trunk check, 47 of 4,549 segments narrow.
+
 .. list-table::
    :header-rows: 1
 
@@ -84,3 +89,66 @@ marker count, and area is the placed cell area without macros and pads.
      - 4 edges at global route, cleared by detailed route
      - 0
      - 28 more delay cells
+   * - ``routed_trunk_rule``
+     - *466fc17*
+     - every shared core_clk level on the trunk rule; sign-off slack
+     - +0.602 (sign-off, every mode)
+     - 0
+     - +0.086 (sign-off, fast)
+     - 3 edges at global route, cleared by detailed route
+     - 0
+     - trunk check: 9 of 4,447 segments narrow
+   * - ``routed_north_space``
+     - *6985343*
+     - 5 um between u_sense and u_offset, signals below TopMetal2; sign-off slack
+     - +0.587 (sign-off)
+     - 0
+     - +0.089 (sign-off, fast)
+     - 38 tracks at global route, cleared by detailed route
+     - 0
+     - trunk check: 13 of 4,100 segments narrow
+   * - ``routed_arrays_bits``
+     - *a3c203a*
+     - synthesis with array bits and Yosys's values past an end; sign-off rtl, equiv, slack
+     - +0.407 (sign-off)
+     - 0
+     - -0.015 (sign-off, fast, 2 scan links into rst_ctl.count)
+     - 37 tracks at global route, cleared by detailed route
+     - 0
+     - rtl 6 of 6, equiv 6 of 6
+   * - ``hold_margin_trial``
+     - *a3c203a* with a hold margin of 0.16 ns
+     - routed ECO only; sign-off slack
+     - +0.404 (sign-off)
+     - 0
+     - -0.016 (sign-off, fast, the same 2 scan links); the margin was set back to 0.12 ns
+     - 37 tracks at global route, cleared by detailed route
+     - 0
+     - 33 more delay cells
+   * - ``routed_signoff_hold``
+     - *2f4cc43*
+     - routed ECO with 5 delay cells on scan inputs; fill, GDS; whole sign-off
+     - +0.395 (sign-off)
+     - 0
+     - +0.013 (sign-off, fast)
+     - 37 tracks at global route, cleared by detailed route
+     - 0
+     - 68,551 cells, 1.190 mm2 cell area; trunk check: 47 of 4,549 segments narrow
+   * - ``routed_island_clearance``
+     - ``8a8d24b``
+     - 1 um routing obstruction over the upper banks' top edge; fill, GDS; whole sign-off
+     - +0.455 (sign-off)
+     - 0
+     - -0.009 (sign-off, fast, stage_ctl[4] to stage_ctl[2])
+     - 14 tracks at global route, cleared by detailed route
+     - 0
+     - trunk check: 0 of 4,010 segments narrow; sign-off DRC passes
+   * - ``routed_stage_ctl_hold``
+     - ``3edf94c``
+     - routed ECO with a delay cell on stage_ctl[2]'s data pin; fill, GDS; whole sign-off
+     - +0.469 (sign-off)
+     - 0
+     - +0.028 (sign-off, fast)
+     - 14 tracks at global route, cleared by detailed route
+     - 0
+     - 68,544 cells, 1.189 mm2 cell area; trunk check: 0 of 4,019 segments narrow

@@ -139,3 +139,324 @@ Project checks on the first whole run's layout
      - fail: the hand-built trunk from the pad to the taps is 0.4 um wide, but the check follows
        every net that drives more than one buffer, and 3,237 segments of the tree's upper levels
        are at the minimum 0.2 um
+
+Whole run on the third layout
+-----------------------------
+
+The second whole ``signoff run signoff/brg.toml --record`` ran on the routed, filled GDS of run
+``routed_shift_hold`` (commit ``ef29675``, RTL ``49fe846``), in a clean working copy of that commit
+with the lock beside it, at 8 cores. It took 72 minutes, most of them in DRC (4,317 s). The verdict
+was FAIL: 25 checks passed, rtl and drc failed, and mutants and electrical were open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, design, size, structure, bench (16 of 16), crossings (10 of 10), equiv, placement,
+       antenna, grid, parasitics, corners, slack (63 of 63), coverage, constrained, clocks,
+       exceptions, sdc (34 of 34), power, routing, ir, macros, gatesim (22 of 22), lvs (28 of 28),
+       goals
+   * - Open (listed)
+     - mutants (24 of 30, 26 needed), electrical (the data pads' 10.29 pF)
+   * - Fail
+     - rtl, drc
+
+Figures of the run (``runs/signoff.csv``): setup slack +0.061 ns, hold slack +0.099 ns, power
+149.8 mW, wire length 4.18 m, 49,280 synthesized cells.
+
+The failing lines, shortened::
+
+  FAIL rtl  registers: 2496 of 9788 registers' next states differ from the RTL: u_core.u_tag_xlate.clear_needed[0] ...
+            macros: 43 of 3150 macro inputs differ from the RTL: u_core.u_stage_buf.u_sense.u_macro/A_ADDR[0] ...
+            note: 582 registers of the RTL have no partner: u_core.u_tag_xlate.slot_state[78] ...
+            note: 582 registers of the final netlist have no partner: u_core.u_tag_xlate.cand_slot[0][0] ...
+  FAIL drc  rule/AFil.g: 1 (global Activ density under 35%)
+            rule/GFil.g: 1 (global GatPoly density under 15%)
+            rule/M1Fil.h: 2, M2Fil.h to M5Fil.h: 8 each (800 um windows under 25% metal)
+            rule/TM2.bR: 20 (TopMetal2 lines within 5 um of a line wider than 2.5 um over 50 um)
+
+Causes and fixes:
+
+- rtl: synthesis named the bits of unpacked arrays by element (``slot_state[0][0]``) where the
+  check's reading of the RTL counts over the whole array (``slot_state[78]``), and it chose its
+  own values for the reads past an array's end that it warns of. The check then paired none of
+  582 registers and judged their fan-out in states the design never reaches. Listing those
+  registers as retimed made it worse (828 unpaired). Synthesis now counts array bits over the
+  whole array and takes Yosys's values for those reads (``tools/README.rst``); on a placed trial
+  of that netlist ``--only rtl,equiv`` passed both checks (6 of 6 each).
+- drc, TM2.bR: signal wires on TopMetal2 ran beside the grid's wide straps. Signals now stop at
+  TopMetal1.
+- drc, density: the kit's fill script was run without its Activ and poly step, which is too slow
+  at this die size, and its metal fill left some windows short. The GDS stage now adds its own
+  fill.
+- The run also drew Metal1 and NWell spacing markers where ``u_sense`` and ``u_offset`` abutted,
+  which it counted as inside the SRAMs; they now stand 5 um apart.
+
+Whole run on the layout of ``routed_signoff_hold``
+--------------------------------------------------
+
+The third whole ``signoff run signoff/brg.toml --record`` ran on the routed, filled GDS of run
+``routed_signoff_hold`` (commit *83f3cb4* of a working history that was not kept, RTL frozen at
+``49fe846``), in a clean working copy of that commit with the lock beside it, at 8 cores. The flow
+at ``389f6c8`` rebuilds that layout, and its GDS there has the corrected fill. It took 72 minutes, 62 of them in DRC. Its
+figures are in ``runs/signoff.csv``. The verdict was FAIL, on DRC alone: 27 checks passed, and
+electrical stayed open on its listed item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, design, size, structure, bench (16 of 16), coverage, mutants (28 of 30, control 15
+       of 20), crossings (10 of 10), equiv (6 of 6), rtl (6 of 6), placement, antenna, grid,
+       parasitics, corners, slack (63 of 63), clocks, constrained, exceptions, sdc (34 of 34),
+       power, routing, ir, macros, gatesim (22 of 22), lvs (28 of 28), goals
+   * - Open (listed)
+     - electrical (the data pads' 10.29 pF)
+   * - Fail
+     - drc, 4 of 7 items
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout 3 (``ef29675``)
+     - This run (*83f3cb4*)
+   * - Setup slack, worst mode and corner (ns)
+     - +0.061
+     - +0.395
+   * - Hold slack, worst mode and corner (ns)
+     - +0.099
+     - +0.013
+   * - Power (mW)
+     - 149.8
+     - 151.5
+   * - Wire length (m)
+     - 4.18
+     - 4.29
+   * - Synthesized cells (sign-off's count)
+     - 49,280
+     - 49,480
+   * - rtl
+     - fail, 582 registers unpaired
+     - pass, 6 of 6
+   * - drc
+     - fail: density, TM2.bR
+     - fail: fill spacing only
+   * - mutants
+     - 24 of 30
+     - 28 of 30
+
+The failing lines, shortened::
+
+  FAIL drc  rule/M2Fil.b: 227 of 'Min. Metal2:filler space = 0.42' at (2315.86, 1617.38) ...
+            rule/M3Fil.b: 191 of 'Min. Metal3:filler space = 0.42' at (2423.18, 1621.59) ...
+            rule/M4Fil.b: 53 of 'Min. Metal4:filler space = 0.42' at (503.08, 1887.93) ...
+            rule/M5Fil.b: 5 of 'Min. Metal5:filler space = 0.42' at (1420.99, 1449.39) ...
+
+Every density rule now passes, as do TM2.bR and the spacing at the north macros. The remaining
+markers lie between shapes of the new metal fill itself, which places its tiles against the drawn
+wires but does not yet keep them 0.42 um from each other where tiles of neighbouring free regions
+meet. This is listed in ``signoff/pending``. A corrected fill script, which places each tile with half
+its spacing around it, was committed after this run. On the same layout the kit's fill rules
+(a whole-die run of the extra deck's 30 fill rules and the main deck's fill tables) found 0
+errors on its output, against 476 on this run's GDS, and the kit's density run passed. No
+sign-off DRC has judged a GDS made with it yet. The run's notes also say that 1,016 markers inside the kit's pads, where a
+bond pad meets its I/O cell, are not counted.
+
+Project checks on this layout (``make checks`` with this run's reports,
+``SIGNOFF_RUN`` pointing at it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - EM at 1.25 times the workload's current
+     - pass: worst 34.2% of the derated limit (Metal1 followpin), every via under 6%
+   * - IR drop at 1.25 times the workload's power
+     - pass: VDD 0.350%, VSS 0.317%, limit 2%
+   * - Core clock insertion, slow corner, extracted
+     - 2.609 ns worst, 2.117 ns best, limit 3.5 ns
+   * - Trunk width
+     - fail: 47 of 4,549 segments at 0.2 um, 40 on the two tap_ab nets along the island's north
+       edge (listed)
+   * - Four-state reset, RTL and routed netlist
+     - pass: 9 control outputs known from 1 us after reset to 10 us
+   * - Scan shift, routed netlist
+     - pass: 8 chains, 1,404 cycles
+   * - MBIST, routed netlist
+     - pass: done between core cycles 5,100 and 5,200, no SRAM failed; a stuck bit in
+       ``u_offset`` is reported
+
+Whole run on the layout with the island clearance (``16f35c4``)
+---------------------------------------------------------------
+
+Commit ``8a8d24b`` keeps the trunk's wires off the top edge of the upper staging banks with a
+1 um routing obstruction, which took the trunk check from 47 narrow segments to none (one 30 nm
+piece lies inside a wide wire, which ``16f35c4`` teaches the check to tell apart). The whole
+``signoff run signoff/brg.toml`` of that layout ran in a clean working copy of ``16f35c4`` at 8
+cores and took 78 minutes, DRC alone 72 of them. The verdict was FAIL: 26 checks passed, electrical
+was open on its listed item, and three failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, design, size, structure, bench (16 of 16), crossings (10 of 10), equiv (6 of 6),
+       placement, antenna, parasitics, corners, coverage, grid, rtl (6 of 6), constrained,
+       clocks, exceptions, sdc (34 of 34), power, ir, routing, macros, lvs (28 of 28), gatesim
+       (22 of 22), drc (3 of 3), goals
+   * - Open (listed)
+     - electrical (the data pads' 10.29 pF)
+   * - Fail
+     - slack (60 of 63), mutants (2 of 3), record
+
+The failing lines, shortened::
+
+  FAIL slack    hold/func/fast_1p32V_m40C: -0.008796 ns, u_core.u_ssp_tx.stage_ctl[4]$_DFF_PP0_/Q
+                to u_core.u_ssp_tx.stage_ctl[2]$_DFF_PP0_/D; 1 of 21453 endpoints miss
+                (the same path in shift and bist)
+  FAIL mutants  pending/all: nothing fails under the pending row brg:mutants:all: remove the row
+  ERROR record  run: runs/signoff.csv has no row for brg: run once with --record, and commit it
+
+DRC passed with the GDS stage's own fill: the fill-to-fill spacing markers of the earlier run are
+gone and every density rule holds. The 1,016 Pad.fR markers where a bond pad meets its I/O cell
+are noted by the run and not counted.
+
+The hold miss is a link whose capture clock comes 0.37 ns after its launch, through a wide
+upper-level clock net that sign-off extracts with more capacitance than the flow does, so the flow
+read +0.12 ns there. Commit ``3edf94c`` gives that data pin one delay cell in the routed ECO, as
+for the five scan pins before it, and ``signoff run --only slack,electrical`` on the new layout
+then passed slack in every mode and corner (setup +0.469 ns, hold +0.028 ns). The mutant row was
+stale in this commit's open items (28 of 30 are caught, 26 needed), and the record had not been
+written. Both are mended in ``93474bd``.
+
+Mutant survivors
+----------------
+
+The draw of ``93474bd`` left seven survivors. Commit ``481be3e`` catches two of them: 107 (the
+pending XFER_RDY of slot 42 cleared by another command's RESPONSE) now fails ``+test=tags``,
+whose writes wait in slots 16 to 47, and 94 (a freed slot's sense record lost when an issued
+command gives back its CDB record in the same cycle) now fails the record probe of
+``+test=reset_soft``. ``signoff run --only bench,mutants`` then caught 28 of 30 (26 needed) and 17
+of 20 in control logic (14 needed), with every run passing on the unmutated RTL.
+
+The other five change nothing at the pins under the inputs that the specification allows. Each
+was traced in the RTL and, where shown, probed in the simulator over all eleven runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no pin differs
+   * - 19, ``rst_ctl.usb_hold`` never reset
+     - While ``rst_n_i`` is low the register's input is 1, so the first core clock edge of the
+       reset sets it, and the reset synchronizer needs two such edges before it releases. It
+       would differ only for a reset pulse with no core clock edge in it, which the 6 us minimum
+       with running clocks rules out.
+   * - 24, ``fr_rec_valid`` stuck at 1 in ``fr_take_rec``
+     - The extra clear touches only ``record_in_rx``, which matters only when a SAS reset
+       reclaims records. A frame without a record is taken while the receiver holds no record
+       (probed: 13 to 354 such takes a run, never one with a record held).
+   * - 90, ``abort_all`` stuck at 0 for ``buf_words``
+     - The extra write falls in the abort cycle, on an entry that is cleared in that cycle and
+       written again by the next staging event before it is read.
+   * - 96, ``sck_rise`` stuck at 1 in ``command_in``
+     - The last cycle of the longer pulse is the same as the original's, after the eighth bit,
+       and no falling SCK edge can arrive in between (SCK is high for over five core cycles).
+   * - 106, the 05h match of the frame kind stuck at 1
+     - Only the decode that feeds ``kind`` changes. The header check has its own decode, so
+       unknown frames are still discarded and counted, and the ``offset`` and ``length`` that
+       they load are reloaded by every frame before any check reads them.
+
+Weaknesses of the bench that this work showed: the record probe runs once near the end of
+``tags``, ``order`` and ``reset_soft``, so a record lost after it is not seen; the reference model
+frees killed commands' slots at a reset, where the bridge keeps them until the target's recovery
+ends, so its TASK SET FULL prediction is not exact during a recovery (the new case stays inside
+that limit); and the all-slots phase of ``tags`` no longer holds pending writes in slots 8 to 15.
+
+Whole run on the current layout (``93474bd``)
+---------------------------------------------
+
+The fourth whole ``signoff run signoff/brg.toml --record`` ran on the layout of
+``routed_stage_ctl_hold`` (flow of ``3edf94c``) in a clean working copy of ``93474bd`` with the
+lock beside it, at 8 cores. It took 90 minutes, DRC alone 89 of them. The verdict was SIGNOFF OPEN:
+28 checks passed, and the only failing items are the data pads' capacitance, which
+``signoff/pending`` lists. The design is therefore not signed off. Its figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, design, size, structure, bench (16 of 16), crossings (10 of 10), placement, equiv
+       (6 of 6), antenna, coverage, parasitics, grid, rtl (6 of 6), corners, slack (63 of 63),
+       clocks, constrained, exceptions, sdc (34 of 34), routing, power, ir, lvs (28 of 28),
+       macros, gatesim (22 of 22), mutants (28 of 30, control 15 of 20), drc (3 of 3), goals
+   * - Open (listed)
+     - electrical, 9 capacitance items (the 16 data pads in each mode and corner)
+   * - Not applicable
+     - frozen, rebuilt, levels, faults, record (figures written, not compared)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``16f35c4``
+     - This run (``93474bd``)
+   * - Setup slack, worst mode and corner (ns)
+     - +0.455
+     - +0.469
+   * - Hold slack, worst mode and corner (ns)
+     - -0.009
+     - +0.028
+   * - Power (mW)
+     - 151.5
+     - 151.5
+   * - Wire length (m)
+     - 4.31
+     - 4.31
+   * - Synthesized cells (sign-off's count)
+     - 49,480
+     - 49,480
+   * - Placed cell area (mm2)
+     - 1.189
+     - 1.189
+
+The open line, shortened::
+
+  OPEN electrical  capacitance/func/slow_1p08V_125C: 16 pins over; worst u_pad_usb_dq_0/pad
+                   1.029e+04 fF (at most 1e+04) ... (the same in shift and bist, at every corner)
+
+Project checks on this layout (``make checks`` with ``SIGNOFF_RUN`` at this run's reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - EM at 1.25 times the workload's current
+     - pass: worst 34.3% of the derated limit (Metal1 followpin), every via under 6%
+   * - IR drop at 1.25 times the workload's power
+     - pass: VDD 0.354%, VSS 0.318%, limit 2%
+   * - Core clock insertion, slow corner, extracted
+     - pass: 2.720 ns worst, 2.111 ns best, limit 3.5 ns
+   * - Trunk width
+     - pass: 4,019 segments, 1,026 pin tapers, one 30 nm piece inside a wide wire
+   * - Four-state reset, RTL and routed netlist
+     - pass: 9 control outputs known from 1 us after reset to 10 us
+   * - Scan shift, routed netlist
+     - pass: 8 chains, 1,404 cycles
+   * - MBIST, routed netlist
+     - pass: done between core cycles 5,100 and 5,200, no SRAM failed; a stuck bit in
+       ``u_offset`` is reported
+
+Each check first rejected its bad inputs in the same run.
