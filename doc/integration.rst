@@ -315,8 +315,8 @@ the installed tools. The pad list and pin order are the tables above.
 Open items
 ----------
 
-Every view above is built and has been through a whole sign-off run. The
-design is not signed off yet: the run's DRC still marks fill shapes closer than
-0.42 um to each other on Metal2 to Metal5, and the data pads carry 10.29 pF
-against delay tables that end at 10 pF. The state of each check is kept in the
-repository's run records.
+Every view above is built and has been through a whole sign-off run, whose
+verdict was SIGNOFF OPEN. The design is not signed off: the data pads carry
+10.29 pF, the 10 pF board load and the pad's own input, against delay tables
+that end at 10 pF, and no bidirectional pad of the PDK has longer tables. The
+state of each check is kept in the repository's run records.
