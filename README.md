@@ -10,27 +10,34 @@ ring and instantiates `brg_core`, which holds 11 SRAMs.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`.
+Each figure names the run that made it; the records are in `runs/`. The layout is that of commit
+`3edf94c` (run `routed_stage_ctl_hold`), with the RTL frozen at `49fe846`. The whole sign-off ran
+on it at `93474bd`, and the bench of `481be3e` was judged again with `--only`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Read stream payload at the USB port | at least 185 MB/s | 193.9 MB/s | bench `+test=read_stream`, RTL, `1a7d93b` |
-| Write stream payload at the USB port | at least 185 MB/s | 193.6 MB/s | bench `+test=write_stream`, RTL, `1a7d93b` |
-| XFER_RDY to Write Ready, free pipes | at most 9 core cycles | 6 cycles (148.8 ns pin to pin) | bench `+test=order`, `1a7d93b` |
-| Setup, func, slow corner | slack at least 0 | +0.645 ns (sign-off, extracted) | `routed_pin_budgets`, `d91c654` |
-| Hold, func, fast corner | slack at least 0 | +0.099 ns (sign-off, extracted) | `routed_pin_budgets`, `d91c654` |
-| Setup and hold, every mode and corner | slack at least 0 | setup +0.061 ns (shift, slow), hold +0.099 ns (fast) | `routed_shift_hold`, `970d6d5` |
-| Core clock insertion from the pad | at most 3.5 ns | 2.306 ns (slow, extracted) | `make check-clock`, `routed_49fe846` |
-| Core clock trunk width | at least twice minimum | trunk 0.4 um; 3,237 upper tree segments at 0.2 um (open) | `make check-clock`, `routed_49fe846` |
-| Static IR drop, 1.25 times workload power | 2% per rail (1.6% at the workload) | ir check passes | first whole sign-off, `54155ed` |
-| Supply EM, 1.25 times workload power | under 60% of the LEF's DC limits | worst 47.8% of the derated limit | `make check-em`, `routed_49fe846` |
-| Memory BIST on the final netlist | passes on every SRAM | passes (gatesim, `+test=regs`) | first whole sign-off, `54155ed` |
-| Cells after synthesis | 62,000 planned, 1.5 times allowed | 49,305 (48 slots) | `routed_49fe846` |
-| Placed utilization | 52% at the floorplan | 54.5% placed | `placement_48_slots`, `878c44e` |
-| Router DRC and antennas | none | 0 and 0 | `routed_pin_budgets`, `d91c654` |
-| KLayout DRC with seal ring and fill | none | not yet judged | |
+| Read stream payload at the USB port | at least 185 MB/s | 193.9 MB/s | whole sign-off, bench `+test=read_stream`, `93474bd` |
+| Write stream payload at the USB port | at least 185 MB/s | 193.6 MB/s | whole sign-off, bench `+test=write_stream`, `93474bd` |
+| XFER_RDY to Write Ready, free pipes | at most 9 core cycles | 6 cycles (148.8 ns pin to pin) | whole sign-off, bench `+test=order`, `93474bd` |
+| Setup and hold, every mode and corner | slack at least 0 | setup +0.469 ns, hold +0.028 ns (fast) | whole sign-off, `93474bd` |
+| Core clock insertion from the pad | at most 3.5 ns | 2.720 ns (slow, extracted) | `make check-clock`, `3edf94c` |
+| Core clock trunk width | at least twice minimum | 0.4 um on all 4,019 segments but pin tapers | `make check-clock`, `3edf94c` |
+| Static IR drop, 1.25 times workload power | 2% per rail | VDD 0.354%, VSS 0.318% | `make check-ir`, whole sign-off, `93474bd` |
+| Supply EM, 1.25 times workload power | under 60% of the LEF's DC limits | worst 34.3% of the derated limit | `make check-em`, whole sign-off, `93474bd` |
+| Memory BIST on the final netlist | passes on every SRAM | passes; a stuck SRAM bit is caught | `make check-bist`, `3edf94c`; gatesim in the whole sign-off |
+| Scan shift through every chain, routed netlist | passes | 8 chains, 1,404 cycles | `make check-scan`, `3edf94c` |
+| Control outputs known after reset, four states | none unknown | 9 outputs known | `make check-xreset`, `3edf94c` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 17 of 20 in control logic | `--only bench,coverage,mutants,gatesim`, `481be3e` |
+| Cells after synthesis | 62,000 planned, 1.5 times allowed | 49,480 by sign-off's count (48 slots) | whole sign-off, `93474bd` |
+| Placed utilization | 52% at the floorplan | 54.6% placed | `make check-floorplan`, `389f6c8` |
+| Router DRC and antennas | none | 0 and 0 | `routed_stage_ctl_hold`, `3edf94c` |
+| KLayout DRC with seal ring and fill | none | none counted; sign-off notes and leaves out 1,016 Pad.fR markers where the kit's bond pad meets its I/O cell | whole sign-off, `93474bd` |
 
 ## Status
+
+The RTL is frozen at `49fe846` (`runs/rtl_freeze.rst`): from here on an RTL change needs a reason
+from a report, a review or a failing test. The die is 2,888 um square, derived from the scan
+netlist's area in the specification's section Sizes and margins.
 
 Closed:
 
@@ -38,16 +45,24 @@ Closed:
   and the two protocol models (`make model`, outside CI);
 - the full RTL at the planned sizes (48 slots), its unit benches (`make unit`) and the top-level
   bench, whose eleven runs pass on the RTL and, in the sign-off command, on both netlists;
-- constraints by mode and the flow from synthesis through routing, fill, seal ring and GDS, with
-  placed timing inside the 5% bar (core_clk +0.55 ns after placement);
-- one whole sign-off run on the routed GDS (`runs/signoff.rst`).
+- scan in 8 chains, clock trees from a written plan with the trunk at twice minimum width,
+  routing, fill, seal ring and GDS;
+- whole sign-off runs on the third layout (`ef29675`), on the layout with the island clearance
+  (`16f35c4`) and on the current one (`93474bd`, with `--record`; `runs/signoff.rst`,
+  `runs/signoff.csv`);
+- the project's own checks on the routed layout (`make checks`, after `make signoff`).
 
-Open, each with its figure in `signoff/pending`: mutant score (24 of 30, 26 needed), the data
-pads' load against their tables, the tree's upper clock
-levels at minimum width, and DRC of the final GDS. Crossings and the rtl and equiv checks have
-new entries that a whole run has not judged yet. The RTL is not frozen.
+Open, each in `signoff/pending`: the data pads' 10.29 pF against their delay tables, which end at
+10 pF, and two locked limits that read differently from the requirements (the ready pins timed on
+both edges, and 62,000 planned cells against about 31,000). Five mutant survivors change nothing
+at the pins under legal inputs (reasons in `runs/signoff.rst`). The bench's eleven runs took 41 s
+together in the run of `481be3e`, on a loaded machine, and sign-off notes that more than 40 s slows
+gatesim and mutants. The bench's known weaknesses are listed in `runs/signoff.rst`, section Mutant
+survivors.
 
-The design is not signed off.
+The last whole sign-off (`93474bd`) ended SIGNOFF OPEN: 28 checks passed, including drc, lvs,
+slack, gatesim, rtl and equiv, and only the data pads' listed capacitance failed. The design is
+not signed off.
 
 ## Using the repository
 
@@ -58,7 +73,12 @@ The test command, which `.ci/run` calls, is
 It runs the unit benches, `signoff run signoff/brg.toml --only lock,design,bench,coverage,mutants`, the
 flow through detailed placement, the floorplan and scan check, the flow's bad-input cases, the
 equivalence check of the placed netlist against the RTL, and `signoff run --early` on the placed
-design. `make` alone rebuilds every result from the committed files into `build/`.
+design. `make` alone rebuilds every result from the committed files into `build/`, through the
+routed GDS and its picture. `make signoff` then runs the whole sign-off into `build/signoff/brg`
+(over an hour, most of it DRC), and `make checks` runs the project's own checks on the routed
+layout and that run's reports: supply EM and IR at 1.25 times the workload's power, core clock
+insertion and trunk width, the four-state reset check, scan shift and MBIST with a stuck SRAM bit.
+Each check first rejects its bad inputs.
 
 Required tools: the `signoff` command (the project's sign-off), the tools named in
 `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD, Verilator,
