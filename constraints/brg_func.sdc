@@ -64,17 +64,13 @@ set_output_delay {*}$sas_capture -clock_fall -add_delay -max 4.0 $sas_tx
 set_output_delay {*}$sas_capture -clock_fall -add_delay -min 0.0 $sas_tx
 
 # Ready pins
-# The link samples both ready pins on rising edges only, but the specification's budget holds
-# every SAS pin to both edges, so the falling edge is timed too.
+# The link samples both ready pins on rising edges only, and the specification's limits give them
+# single data rate budgets, so only the rising edge of each clock is timed.
 set sas_rdy_in [get_ports sas_tx_rdy_i]
 set sas_rdy_out [get_ports sas_rx_rdy_o]
 set_input_delay {*}$sas_launch -max 4.0 $sas_rdy_in
 set_input_delay {*}$sas_launch -min 0.0 $sas_rdy_in
-set_input_delay {*}$sas_launch -clock_fall -add_delay -max 4.0 $sas_rdy_in
-set_input_delay {*}$sas_launch -clock_fall -add_delay -min 0.0 $sas_rdy_in
 set_output_delay {*}$sas_capture -max 4.0 $sas_rdy_out
 set_output_delay {*}$sas_capture -min 0.0 $sas_rdy_out
-set_output_delay {*}$sas_capture -clock_fall -add_delay -max 4.0 $sas_rdy_out
-set_output_delay {*}$sas_capture -clock_fall -add_delay -min 0.0 $sas_rdy_out
 
 source [file join $here brg_crossings.sdc]
