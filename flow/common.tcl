@@ -99,7 +99,24 @@ proc load_stage {previous {timed 1}} {
     if {$timed} {
         read_constraints
     }
+    read_wire_values
+}
+
+# Wire and via values
+# The platform's RC script gives every via a tenth of the technology LEF's resistance, and sign-off
+# extracts with the LEF's. The LEF's cut resistances are put back after the script, so that the
+# estimates and extractions of every stage count the vias as sign-off does.
+proc read_wire_values {} {
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} {
+            dict set cuts $layer [$layer getResistance]
+        }
+    }
     source $::rc_script
+    dict for {layer ohms} $cuts {
+        $layer setResistance $ohms
+    }
 }
 
 proc save_stage {name} {

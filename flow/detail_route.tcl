@@ -23,7 +23,7 @@ save_stage 11_detail_route
 # The database is written first, since extraction drops the router's patches. The pad nets reach
 # the bond pads through abutting pin shapes and carry no wire, which extraction takes for 75 opens,
 # so its connection faults are allowed here and the routing check judges the opens.
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+read_routed_parasitics detail_route
 report_design_area
 report_timing_summary detail_route
 report_corners detail_route

@@ -12,7 +12,7 @@ load_corners 11_detail_route
 set_routing_layers -signal $signal_layers
 set_max_transition $max_slew [current_design]
 run_hook eco
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+read_routed_parasitics eco_before
 report_corners eco_before
 
 set block [ord::get_db_block]
@@ -91,19 +91,6 @@ for {set round 1} {$round <= $eco_delay_rounds} {incr round} {
     puts "eco: round $round, $added delay cells"
     if {!$added} break
 }
-# Data pins that sign-off finds short of hold
-# Sign-off extracts the wide upper clock levels with more capacitance than the flow does, so a few
-# links whose capture clock comes late read less hold there. Each listed pin gets one delay cell. On
-# a scan pin it costs nothing in functional mode and leaves shift setup tens of ns in hand. A
-# functional pin must keep the setup that the other delay cells need.
-foreach pin $eco_signoff_hold_pins {
-    if {[string match */D $pin] && [setup_through [get_pins $pin]] < $eco_delay_setup_cost} {
-        error "eco: $pin has less than $eco_delay_setup_cost ns of setup for a delay cell"
-    }
-    insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] -buffer_name signoff_hold -net_name signoff_hold
-}
-puts "eco: [llength $eco_signoff_hold_pins] data pins delayed for sign-off's hold"
-
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
@@ -160,7 +147,7 @@ puts "eco: the pins of $joined ports joined"
 check_macros
 check_supplies $core_supplies 1
 
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+read_routed_parasitics eco
 report_design_area
 report_timing_summary eco
 report_corners eco
@@ -174,42 +161,9 @@ set constraints $shift_constraints
 read_constraints
 set_propagated_clock [all_clocks]
 
-# The extraction lumps each bond pad's metal (about 1.6 pF) on its port net, which sign-off does not
-# count. On a clock port that makes the capture clock some 1.9 ns late at the slow corner, so the
-# port nets are left out of the parasitics that shift mode reads, and keep the board's load alone.
-proc read_core_parasitics {} {
-    extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults
-    write_spef $::build/eco_shift.spef
-    set source [open $::build/eco_shift.spef]
-    set target [open $::build/eco_shift_core.spef w]
-    set held {}
-    set port 0
-    foreach line [split [read $source] \n] {
-        if {[string match {\*D_NET *} $line]} {
-            set held [list $line]
-            set port 0
-        } elseif {[llength $held]} {
-            lappend held $line
-            if {[string match {\*P *} $line]} {
-                set port 1
-            }
-            if {$line eq "*END"} {
-                if {!$port} {
-                    puts $target [join $held \n]
-                }
-                set held {}
-            }
-        } else {
-            puts $target $line
-        }
-    }
-    close $source
-    close $target
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::build/eco_shift_core.spef
-    }
-}
-read_core_parasitics
+# The port nets stay out of the parasitics here too. On a clock port the bond pad's metal would make
+# the capture clock some 1.9 ns late at the slow corner.
+read_routed_parasitics eco_shift
 
 proc shift_hold {gate} {
     set worst 1e30
@@ -257,7 +211,7 @@ save_stage 12_eco
 
 # Shift hold on the routed wires
 # A scan-in gate under 0 at either corner stops the stage.
-read_core_parasitics
+read_routed_parasitics eco_shift_after
 set missed {}
 foreach gate $scan_in_gates {
     set slack [shift_hold $gate]

@@ -36,6 +36,9 @@ set core_insertion_limit 3.5
 # Earliest and latest a bank's clock may arrive against its capture flops (ns)
 set bank_advance_limit {0.0 0.3}
 
+# Buffer of a bank's own clock pins, where the net one level up has no room for them
+set bank_buffer sg13g2_buf_8
+
 # Margins of the repairs behind the tree (ns). Hold into the SRAMs needs some slack in hand, since
 # their hold requirement is about 1 ns and routing still moves the clock.
 set cts_setup_margin 0.05

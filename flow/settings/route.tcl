@@ -63,7 +63,56 @@ proc load_corners {previous} {
     }
     read_constraints
     set_propagated_clock [all_clocks]
-    source $::rc_script
+    read_wire_values
+}
+
+# Routed parasitics
+# Sign-off extracts the routed wires once and reads them at 1.12 times their capacitance at the slow
+# corner (max RC) and 0.88 times at the fast one (min RC). Each port net also carries its bond pad's
+# metal in the extraction (about 1.6 pF), which sign-off leaves out, since the board's load stands
+# for it. The flow writes one extraction, scales it in the same way, drops the port nets and reads
+# each copy at its corner.
+set rc_corner_scales {slow 1.12 fast 0.88}
+
+proc read_routed_parasitics {name} {
+    extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults
+    write_spef $::build/$name.spef
+    set source [open $::build/$name.spef]
+    set text [read $source]
+    close $source
+    set kept {}
+    set held {}
+    set port 0
+    foreach line [split $text \n] {
+        if {[string match {\*D_NET *} $line]} {
+            set held [list $line]
+            set port 0
+        } elseif {[llength $held]} {
+            lappend held $line
+            if {[string match {\*P *} $line]} {
+                set port 1
+            }
+            if {$line eq "*END"} {
+                if {!$port} {
+                    lappend kept {*}$held
+                }
+                set held {}
+            }
+        } else {
+            lappend kept $line
+        }
+    }
+    set units [lsearch -all -regexp $kept {^\*C_UNIT 1 PF$}]
+    if {[llength $units] != 1} {
+        error "$name.spef: expected one capacitance unit of 1 PF"
+    }
+    dict for {corner scale} $::rc_corner_scales {
+        set file $::build/${name}_$corner.spef
+        set target [open $file w]
+        puts $target [join [lreplace $kept $units $units "*C_UNIT $scale PF"] \n]
+        close $target
+        read_spef -corner $corner $file
+    }
 }
 
 # Worst and total slack of each clock at each corner
@@ -97,9 +146,9 @@ proc report_corners {stage} {
 # Setup and hold margins on extracted wires (ns), the fanout limit of the kit's Liberty, which binds
 # the clock nets too, and the buffer that takes SRAM clock pins off a net over that limit
 set eco_setup_margin 0.0
-# Sign-off's extraction read fast-corner hold up to 0.085 ns below the flow's on scan paths, so
-# hold keeps 0.12 ns in hand.
-set eco_hold_margin 0.12
+# The flow's extraction read fast-corner hold up to 0.025 ns kinder than sign-off's on the worst
+# endpoints (the run record Flow and sign-off timing), so hold repair keeps 0.04 ns in hand.
+set eco_hold_margin 0.04
 set eco_max_fanout 8
 set eco_clock_buffer sg13g2_buf_8
 
@@ -108,19 +157,6 @@ set eco_clock_buffer sg13g2_buf_8
 set eco_delay_cell sg13g2_dlygate4sd3_1
 set eco_delay_setup_cost 1.2
 set eco_delay_rounds 4
-
-# Data pins that sign-off timed under 0.03 ns of hold at the fast corner, where the flow read 0.12 ns
-# and more. The five scan pins read -0.015, -0.007, +0.017, +0.017 and +0.027 ns, in this order (run
-# route6). The stage_ctl[2] pin read -0.009 ns after the island clearance moved the trunk's wires
-# (whole sign-off of 16f35c4), where its capture clock comes 0.37 ns after the launch.
-set eco_signoff_hold_pins {
-    u_core.u_rst_ctl.count[28]$_DFFE_PP0P_/SCD
-    u_core.u_rst_ctl.count[29]$_DFFE_PP0P_/SCD
-    u_core.u_stage_buf.u_dout1.rd_data[7]$_DFF_P_/SCD
-    u_core.u_ssp_rx.crc[23]$_DFFE_PP1P_/SCD
-    u_core.u_mbist.wait_count[1]$_DFFE_PP0P_/SCD
-    u_core.u_ssp_tx.stage_ctl[2]$_DFF_PP0_/D
-}
 
 # Scan-in hold in shift mode
 # The scan-in paths exist only in shift mode, where the pads' input delay has a minimum of 0 and the
