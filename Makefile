@@ -20,7 +20,7 @@ SIGNOFF_CONFIG := signoff/brg.toml
 SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := all
-.PHONY: all ci signoff-ci signoff-early signoff release-views
+.PHONY: all ci signoff-ci signoff-early signoff
 
 all: unit sim place check-floorplan equivalence signoff-early gds picture-routed
 
@@ -32,9 +32,23 @@ signoff-ci:
 signoff-early: $(BRG_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(BRG_BUILD)/placed.def
 
-# The whole sign-off of the finished layout
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j 8
+# The whole sign-off: the flow to the routed, filled GDS with its ECO, the sign-off command on it,
+# then the project's own checks on the same layout and that run's reports. Every step runs even
+# when one before it failed, and the target fails if any of them did.
+SIGNOFF_OUT := build/signoff/brg
+SIGNOFF_ARGS ?=
+signoff_steps := check-floorplan check-scan check-xreset check-clock check-em check-ir check-bist
+
+signoff: route
+	@failed=; \
+	echo "== signoff run $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for step in $(signoff_steps); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_RUN=$(SIGNOFF_OUT) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off command and every project check passed (see its verdict above)"
 
 # What continuous integration runs, in order; each step stops the run when it fails
 ci:
