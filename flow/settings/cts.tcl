@@ -34,7 +34,9 @@ set trunk_spacing_factor 2
 set core_insertion_limit 3.5
 
 # Earliest and latest a bank's clock may arrive against its capture flops (ns)
-set bank_advance_limit {0.0 0.3}
+# The tree stage judges on estimated wires. After routing, u_dout1's clock came 0.28 ns after its
+# read flops where the estimate had it 0.02 ns ahead, so a bank must lead by 0.15 ns here.
+set bank_advance_limit {0.15 0.3}
 
 # Buffer of a bank's own clock pins, where the net one level up has no room for them
 set bank_buffer sg13g2_buf_8
