@@ -51,37 +51,81 @@ reject = if $(1) > $(2) 2>&1; then echo "$(2): the bad input passed"; exit 1; fi
 accept = $(1) > $(2) 2>&1 && grep -q "$(3)" $(2) || { status=$$?; tail -n 40 $(2); \
   test $$status -ne 124 || echo "$(2): stopped after $(CHECK_TIMEOUT) s"; echo "$(2): failed"; exit 1; }
 
-.PHONY: checks check-em check-ir check-clock check-xreset check-scan check-bist
+.PHONY: checks check-em check-ir check-clock check-xreset check-scan check-bist power-reports
 
 checks: check-em check-ir check-clock check-xreset check-scan check-bist
 
 $(check_dirs):
 	mkdir -p $@
 
-# Supply EM
-em_check = python3 scripts/em_check.py --tech-lef $(CHECK_TECH_LEF) --cell-lef $(CHECK_CELL_LEFS)
-em_cases := undersized:VIOLATION malformed:cannot.read no_current:lacks.the.columns off_grid:unclassified
+# Supply EM and static IR drop
+# Both are judged at 1.25 times the workload's power. Sign-off solves the grid at the workload's own
+# power, so both scripts take this factor and scale the solution by it. The core supply is that of
+# the typical corner, where sign-off runs the workload and solves the grid.
+POWER_SCALE := 1.25
+CORE_SUPPLY_VOLTS := 1.2
+HANDOFF_DIR ?= build/handoff
+
+em_cases_dir := tests/cases/em_check
+em_check = python3 scripts/em_check.py --tech-lef $(CHECK_TECH_LEF) --cell-lef $(CHECK_CELL_LEFS) \
+  --scale $(POWER_SCALE) --supply $(CORE_SUPPLY_VOLTS)
+em_case = $(em_check) --def $(em_cases_dir)/grid.def
+em_cases := undersized:VIOLATION malformed:cannot.read.the.row no_current:lacks.the.columns off_grid:unclassified \
+  empty:is.empty no_layer:has.no.resistor.on.TopMetal1 pad_open:no.current.enters.at.IO_BOND_vss \
+  power:while.the.core.draws no_power:gives.no.power_mw
+
+# A case folder holds only the inputs that it changes and takes the others from good/
+em_case_inputs = report=$(em_cases_dir)/$$name/report.json; test -f $$report || report=$(em_cases_dir)/report.json; \
+  files=; for rail in VDD VSS; do file=$(em_cases_dir)/$$name/$$rail.current.csv; \
+  test -f $$file || file=$(em_cases_dir)/good/$$rail.current.csv; files="$$files $$file"; done
 
 check-em: | $(CHECKS_BUILD)/em
-	@$(call accept,$(em_check) --def tests/cases/em_check/grid.def tests/cases/em_check/good/VDD.current.csv,$(CHECKS_BUILD)/em/case_good.log,EM CHECK PASS)
+	@$(call accept,$(em_case) --report $(em_cases_dir)/report.json $(em_cases_dir)/good/VDD.current.csv $(em_cases_dir)/good/VSS.current.csv,$(CHECKS_BUILD)/em/case_good.log,EM CHECK PASS)
 	@for entry in $(em_cases); do \
-	  name=$${entry%%:*}; reason=$${entry#*:}; \
-	  $(call reject,$(em_check) --def tests/cases/em_check/grid.def tests/cases/em_check/$$name/VDD.current.csv,$(CHECKS_BUILD)/em/case_$$name.log,EM CHECK FAIL,$$reason); \
+	  name=$${entry%%:*}; reason=$${entry#*:}; $(em_case_inputs); \
+	  $(call reject,$(em_case) --report $$report $$files,$(CHECKS_BUILD)/em/case_$$name.log,EM CHECK FAIL,$$reason); \
 	done
-	@$(call accept,$(em_check) --def $(CHECK_LAYOUT) $(SIGNOFF_RUN)/ir/VDD.current.csv $(SIGNOFF_RUN)/ir/VSS.current.csv,$(CHECKS_BUILD)/em/em.rpt,EM CHECK PASS)
-	@grep -E '^(VDD|VSS): ' $(CHECKS_BUILD)/em/em.rpt; tail -n 1 $(CHECKS_BUILD)/em/em.rpt
+	@$(call reject,$(em_case) --report $(em_cases_dir)/report.json $(em_cases_dir)/good/VDD.current.csv,$(CHECKS_BUILD)/em/case_no_rail.log,EM CHECK FAIL,no current file for VSS)
+	@$(call reject,$(em_case) --report $(em_cases_dir)/report.json $(em_cases_dir)/good/VDD.current.csv $(em_cases_dir)/absent/VSS.current.csv,$(CHECKS_BUILD)/em/case_absent.log,EM CHECK FAIL,cannot read $(em_cases_dir)/absent/VSS.current.csv)
+	@$(call reject,$(em_case) --report $(em_cases_dir)/absent/report.json $(em_cases_dir)/good/VDD.current.csv $(em_cases_dir)/good/VSS.current.csv,$(CHECKS_BUILD)/em/case_no_report.log,EM CHECK FAIL,cannot read $(em_cases_dir)/absent/report.json)
+	@$(call accept,$(em_check) --def $(CHECK_LAYOUT) --report $(SIGNOFF_RUN)/report.json $(SIGNOFF_RUN)/ir/VDD.current.csv $(SIGNOFF_RUN)/ir/VSS.current.csv,$(CHECKS_BUILD)/em/em.rpt,EM CHECK PASS)
+	@grep -E '^(VDD|VSS): (worst|the pads)' $(CHECKS_BUILD)/em/em.rpt; tail -n 1 $(CHECKS_BUILD)/em/em.rpt
 
-# Static IR drop
-ir_cases := over_limit:VIOLATION not_run:has.no.ir.check no_value:ended.as
+# The drop maps need only the macros and pads, so the standard cells' LEF is left out to save time
+ir_cases_dir := tests/cases/ir_figure
+ir_figure = python3 scripts/ir_figure.py --cell-lef $(filter-out %/sg13g2_stdcell.lef,$(CHECK_CELL_LEFS)) \
+  --scale $(POWER_SCALE) --supply $(CORE_SUPPLY_VOLTS)
+ir_case = $(ir_figure) --def $(em_cases_dir)/grid.def
+ir_map = klayout -b -r scripts/ir_map.py
+ir_cases := over_limit:VIOLATION not_run:has.no.ir.check no_value:ended.as no_rail:no.drop.is.reported.for.VSS \
+  empty_voltage:is.empty bad_voltage:cannot.read.the.row mismatch:does.not.match other_supply:so.its.supply.is
+
+# As for EM, a case folder holds only what it changes and takes the rest from within/
+ir_case_inputs = report=$(ir_cases_dir)/$$name/report.json; test -f $$report || report=$(ir_cases_dir)/within/report.json; \
+  files=; for rail in VDD VSS; do file=$(ir_cases_dir)/$$name/$$rail.voltage.csv; \
+  test -f $$file || file=$(ir_cases_dir)/within/$$rail.voltage.csv; files="$$files $$file"; done
 
 check-ir: | $(CHECKS_BUILD)/ir
-	@$(call accept,python3 scripts/ir_figure.py tests/cases/ir_figure/within.json,$(CHECKS_BUILD)/ir/case_within.log,IR FIGURE PASS)
+	@$(call accept,$(ir_case) $(ir_cases_dir)/within/report.json --voltage $(ir_cases_dir)/within/VDD.voltage.csv $(ir_cases_dir)/within/VSS.voltage.csv --tiles $(CHECKS_BUILD)/ir/case_tiles,$(CHECKS_BUILD)/ir/case_within.log,IR FIGURE PASS)
+	@$(call accept,$(ir_map) -rd tiles=$(CHECKS_BUILD)/ir/case_tiles/VDD.tiles.json -rd picture=$(CHECKS_BUILD)/ir/case_VDD.png,$(CHECKS_BUILD)/ir/case_map.log,IR MAP PASS)
 	@for entry in $(ir_cases); do \
-	  name=$${entry%%:*}; reason=$${entry#*:}; \
-	  $(call reject,python3 scripts/ir_figure.py tests/cases/ir_figure/$$name.json,$(CHECKS_BUILD)/ir/case_$$name.log,IR FIGURE FAIL,$$reason); \
+	  name=$${entry%%:*}; reason=$${entry#*:}; $(ir_case_inputs); \
+	  $(call reject,$(ir_case) $$report --voltage $$files,$(CHECKS_BUILD)/ir/case_$$name.log,IR FIGURE FAIL,$$reason); \
 	done
-	@$(call accept,python3 scripts/ir_figure.py $(SIGNOFF_RUN)/report.json,$(CHECKS_BUILD)/ir/ir.rpt,IR FIGURE PASS)
+	@$(call reject,$(ir_case) $(ir_cases_dir)/within/report.json --voltage $(ir_cases_dir)/within/VDD.voltage.csv,$(CHECKS_BUILD)/ir/case_no_voltage.log,IR FIGURE FAIL,no voltage file for VSS)
+	@$(call reject,$(ir_case) $(ir_cases_dir)/within/report.json --voltage $(ir_cases_dir)/within/VDD.voltage.csv $(ir_cases_dir)/absent/VSS.voltage.csv,$(CHECKS_BUILD)/ir/case_absent.log,IR FIGURE FAIL,cannot read $(ir_cases_dir)/absent/VSS.voltage.csv)
+	@$(call reject,$(ir_map) -rd tiles=tests/cases/ir_map/no_tiles.json -rd picture=$(CHECKS_BUILD)/ir/case_no_tiles.png,$(CHECKS_BUILD)/ir/case_no_tiles.log,IR MAP FAIL,has no tiles with a drop)
+	@$(call accept,$(ir_figure) --def $(CHECK_LAYOUT) $(SIGNOFF_RUN)/report.json --voltage $(SIGNOFF_RUN)/ir/VDD.voltage.csv $(SIGNOFF_RUN)/ir/VSS.voltage.csv --tiles $(CHECKS_BUILD)/ir/tiles,$(CHECKS_BUILD)/ir/ir.rpt,IR FIGURE PASS)
+	@for rail in VDD VSS; do \
+	  $(call accept,$(ir_map) -rd tiles=$(CHECKS_BUILD)/ir/tiles/$$rail.tiles.json -rd picture=$(CHECKS_BUILD)/ir/ir_$$rail.png,$(CHECKS_BUILD)/ir/map_$$rail.log,IR MAP PASS); \
+	done
 	@cat $(CHECKS_BUILD)/ir/ir.rpt
+
+# Hand-off copies of the IR and EM reports and the drop maps
+power-reports: check-em check-ir
+	@mkdir -p $(HANDOFF_DIR)/power
+	@cp $(CHECKS_BUILD)/em/em.rpt $(CHECKS_BUILD)/ir/ir.rpt $(CHECKS_BUILD)/ir/ir_VDD.png $(CHECKS_BUILD)/ir/ir_VSS.png $(HANDOFF_DIR)/power/
+	@echo "power reports: $(HANDOFF_DIR)/power"
 
 # Core clock insertion and trunk width
 # The bad inputs are a copy of the layout in which the trunk net with the most wide segments is drawn

@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
-"""Supply electromigration at 1.25 times the workload's power, against 60% of the technology LEF's DC limits."""
+"""Supply electromigration at a multiple of the workload's power, against 60% of the technology LEF's DC limits."""
 
 import argparse
 import csv
+import json
 import math
 import os
 import re
 import sys
 from collections import defaultdict
 
-# The sign-off run's current files hold the workload's currents. IR and EM are judged at 1.25
-# times that power, and the derating to 60% of the LEF covers 125 C and ten years of service.
-SCALE = 1.25
+# The derating to 60% of the LEF covers a 125 C junction and ten years of service.
 DERATING = 0.6
+
+# The pads' currents must add up to the core's own power within this share
+BALANCE = 0.01
 
 COLUMNS = ("Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current")
@@ -367,6 +369,24 @@ def inside(box, x, y):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
+# Workload power
+
+def core_milliamps(path, supply):
+    """The current that the core's cells and macros draw at the workload's power, in mA."""
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        raise Fault(f"cannot read {path}: {error}")
+    figures = report.get("figures", {}) if isinstance(report, dict) else {}
+    total, pads = figures.get("power_mw"), figures.get("pad_power_mw")
+    if not all(isinstance(value, (int, float)) and math.isfinite(value) for value in (total, pads)):
+        raise Fault(f"{path} gives no power_mw and pad_power_mw figures; the power check must run with the ir check")
+    if total - pads <= 0:
+        raise Fault(f"{path} gives the core no power ({total:g} mW in all, {pads:g} mW in the pads)")
+    return (total - pads) / supply, total - pads
+
+
 # Judgement
 
 def main():
@@ -374,7 +394,11 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True, help="LEFs of every cell, pad and macro placed")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the sign-off run")
-    parser.add_argument("--worst", type=int, default=3, help="items listed per class and layer")
+    parser.add_argument("--report", required=True, help="report.json of the sign-off run, for the workload's power")
+    parser.add_argument("--scale", type=float, required=True, help="power at which EM is judged, over the workload's")
+    parser.add_argument("--supply", type=float, required=True, help="core supply in V at the corner of the power run")
+    parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"], help="supply nets that must be judged")
+    parser.add_argument("--worst", type=int, default=10, help="segments and vias listed for each net")
     parser.add_argument("current", nargs="+", help="NET.current.csv files of the sign-off run")
     args = parser.parse_args()
 
@@ -388,6 +412,8 @@ def main():
 
 
 def check(args):
+    if not (math.isfinite(args.scale) and args.scale > 0 and math.isfinite(args.supply) and args.supply > 0):
+        raise Fault(f"the scale ({args.scale:g}) and the supply ({args.supply:g} V) must be positive")
     tech_layers, tech_vias = read_tech(args.tech_lef)
     routing = [layer["name"] for layer in sorted(tech_layers.values(), key=lambda entry: entry["level"]) if layer["type"] == "ROUTING"]
     cut_between = {}
@@ -398,7 +424,8 @@ def check(args):
             if below and above:
                 cut_between[below[0], above[0]] = entry["name"]
 
-    print(f"Limits: {DERATING:.0%} of the DC current density in {os.path.basename(args.tech_lef)}, currents at {SCALE} times the workload's")
+    print(f"Currents at {args.scale:g} times the workload's power, judged against {DERATING:.0%} of the DC current density "
+          f"in {os.path.basename(args.tech_lef)}")
     for name in sorted(routing + list(cut_between.values()), key=lambda layer: tech_layers[layer]["level"]):
         entry = tech_layers[name]
         if entry["limit"] is None:
@@ -406,31 +433,74 @@ def check(args):
         unit = "mA/um" if entry["type"] == "ROUTING" else "mA/cut"
         print(f"  {name:<10} LEF {entry['limit']:g} {unit}, judged at {DERATING * entry['limit']:.3g} {unit}")
 
+    workload_ma, core_mw = core_milliamps(args.report, args.supply)
+    core_ma = args.scale * workload_ma
+    print(f"Core: {core_mw:.4g} mW at the workload in {args.report}, {workload_ma:.4g} mA at {args.supply:g} V, "
+          f"{core_ma:.4g} mA at {args.scale:g} times")
+
     macros = read_macros(args.cell_lef)
     nets = {}
     for path in args.current:
-        net = os.path.basename(path).split(".")[0]
-        nets[net] = path
+        nets[os.path.basename(path).split(".")[0]] = path
+    missing = [rail for rail in args.rails if rail not in nets]
+    if missing:
+        raise Fault(f"no current file for {', '.join(missing)}")
     units, vias, instances, grids = read_def(args.layout, list(nets), tech_layers, tech_vias, macros)
 
     # Cells by place, and pads apart, since a pad's pins are judged as pad connections
     cells = Bins()
+    blocks = []
     for name, (master, origin, orient) in instances.items():
         macro = macros[master]
         box = to_dbu(place((0.0, 0.0) + macro["size"], orient, macro["size"]), origin, units)
         cells.add(box, (name, macro["class"].startswith(("PAD", "COVER"))))
+        if macro["class"].startswith("BLOCK"):
+            blocks.append((box, name))
 
     # The core ring of all supply nets bounds the grid, and what lies beyond it connects the pads
     ring = [box for grid in grids.values() for _, box, shape in grid["rects"] if shape == "RING"]
     outer = (min(b[0] for b in ring), min(b[1] for b in ring), max(b[2] for b in ring), max(b[3] for b in ring)) if ring else None
 
     failed = 0
+    summary = []
     for net, path in nets.items():
-        failed += judge(net, path, args, units, tech_layers, cut_between, vias, instances, macros, grids[net], cells, outer)
+        pads = bond_pads(net, grids[net], instances, macros, units, tech_layers)
+        status, line = judge(net, path, args, units, tech_layers, cut_between, vias, instances, macros, grids[net],
+                             cells, outer, pads, blocks, core_ma)
+        failed += status
+        summary.append(line)
+    print()
+    for line in summary:
+        print(line)
+    if blocks:
+        print("note: the SRAMs' currents rest on their Liberty power and LEF abstracts, so items that lie over "
+              "a macro (named under 'over') are estimates")
     return 1 if failed else 0
 
 
-def judge(net, path, args, units, tech_layers, cut_between, vias, instances, macros, grid, cells, outer):
+def bond_pads(net, grid, instances, macros, units, tech_layers):
+    """The pads of a net and their feed boxes: the pin shapes on the pin's highest layer, in dbu.
+
+    Sign-off feeds a net with pads only over those pads, so every pad current enters there.
+    """
+    pads = {}
+    for owner, pin in grid["pins"]:
+        if owner in ("*", "PIN") or owner not in instances:
+            continue
+        master, origin, orient = instances[owner]
+        macro = macros[master]
+        if not macro["class"].startswith(("PAD", "COVER")) or pin not in macro["pins"]:
+            continue
+        shapes = macro["pins"][pin]
+        top = max((layer for layer, _ in shapes), key=lambda layer: tech_layers.get(layer, {}).get("level", -1))
+        boxes = [to_dbu(place(rect, orient, macro["size"]), origin, units) for layer, rect in shapes if layer == top]
+        pads[owner] = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    if not pads:
+        raise Fault(f"{net} connects to no pad in the layout")
+    return pads
+
+
+def judge(net, path, args, units, tech_layers, cut_between, vias, instances, macros, grid, cells, outer, pads, blocks, core_ma):
     # Grid wires, the straps to the pads, and the pads' own supply pins
     wires = defaultdict(Bins)
     for layer, box, shape in grid["rects"]:
@@ -477,7 +547,10 @@ def judge(net, path, args, units, tech_layers, cut_between, vias, instances, mac
                 for r in rects:
                     wires[layer].add((x + r[0], y + r[1], x + r[2], y + r[3]), kind)
 
-    # Rows of the current file
+    # Layers that carry the net's wires or via cuts in the layout, each of which must carry current
+    drawn = {layer for layer, _, _ in grid["rects"]} | {vias[name]["cut"] for name, _, _, _ in grid["vias"]}
+
+    # Rows of the current file, scaled once to the judged power
     try:
         stream = open(path, newline="")
     except OSError as error:
@@ -495,6 +568,7 @@ def judge(net, path, args, units, tech_layers, cut_between, vias, instances, mac
         items = defaultdict(list)
         via_rows = {}
         unclassified = []
+        pad_current = dict.fromkeys(pads, 0.0)
         rows = 0
         cell_rows = 0
         for line, row in enumerate(reader, 2):
@@ -503,12 +577,18 @@ def judge(net, path, args, units, tech_layers, cut_between, vias, instances, mac
             try:
                 layer0, x0, y0, layer1, x1, y1, current = (row[index].strip() for index in where)
                 x0, y0, x1, y1 = (round(float(value) * units) for value in (x0, y0, x1, y1))
-                current = abs(float(current)) * 1e3 * SCALE
+                current = abs(float(current)) * 1e3 * args.scale
             except (IndexError, ValueError):
                 raise Fault(f"{path}:{line}: cannot read the row {','.join(row)!r}")
             if not math.isfinite(current) or layer0 not in tech_layers or layer1 not in tech_layers:
                 raise Fault(f"{path}:{line}: cannot read the row {','.join(row)!r}")
             rows += 1
+
+            # A pad's current is what crosses the edge of its feed box, on any layer
+            for pad, box in pads.items():
+                if inside(box, x0, y0) != inside(box, x1, y1):
+                    pad_current[pad] += current
+
             if layer0 == layer1:
                 found = metal_width(wires[layer0], x0, y0, x1, y1)
                 if found:
@@ -545,31 +625,93 @@ def judge(net, path, args, units, tech_layers, cut_between, vias, instances, mac
         limit = DERATING * tech_layers[cut]["limit"]
         items[kind, cut].append((per_cut / limit, worst * count, f"{cuts} cuts", limit * cuts, points))
 
-    # Report
-    print(f"\n{net}: {rows} resistors read from {path}")
-    print(f"{'class':<16}{'layer':<11}{'items':>8}{'current (mA)':>14}{'size':>12}{'limit (mA)':>12}{'use':>8}  place (um)")
-    violations = 0
     order = {name: entry["level"] for name, entry in tech_layers.items()}
+    read = sorted({layer for _, layer in items}, key=order.get)
+    metals = [layer for layer in read if tech_layers[layer]["type"] == "ROUTING"]
+    cuts = [layer for layer in read if tech_layers[layer]["type"] == "CUT"]
+    print(f"\n{net}: {rows} resistors read from {path}")
+    print(f"{net}: metal layers {', '.join(metals) or 'none'}; via layers {', '.join(cuts) or 'none'}")
+    print(f"{net}: pads {', '.join(sorted(pads))}")
+
+    def place_text(points):
+        x0, y0, x1, y1 = points
+        return f"({x0 / units:.2f}, {y0 / units:.2f}) to ({x1 / units:.2f}, {y1 / units:.2f})"
+
+    def over(points):
+        x, y = (points[0] + points[2]) // 2, (points[1] + points[3]) // 2
+        return next((name for box, name in blocks if inside(box, x, y)), "")
+
+    # Worst of each class and layer
+    violations = 0
+    print(f"{'class':<16}{'layer':<11}{'items':>8}{'above':>7}{'current (mA)':>14}{'size':>11}{'limit (mA)':>12}{'use':>8}  place (um)")
     for kind, layer in sorted(items, key=lambda key: (key[0] != "grid", order[key[1]])):
-        entries = sorted(items[kind, layer], reverse=True)
-        over = sum(1 for entry in entries if entry[0] > 1.0)
-        violations += over
-        for ratio, current, size, limit, (x0, y0, x1, y1) in entries[:args.worst]:
-            place_text = f"({x0 / units:.2f}, {y0 / units:.2f}) to ({x1 / units:.2f}, {y1 / units:.2f})"
-            print(f"{kind:<16}{layer:<11}{len(entries):>8}{current:>14.4g}{size:>12}{limit:>12.4g}{ratio:>8.1%}  {place_text}"
-                  + ("  VIOLATION" if ratio > 1.0 else ""))
-        if over:
-            print(f"{'':<16}{layer:<11}{over} of {len(entries)} over the limit")
-    print(f"{net}: {cell_rows} resistors inside cells and macros are left to their libraries")
+        entries = items[kind, layer]
+        over_limit = sum(1 for entry in entries if entry[0] > 1.0)
+        violations += over_limit
+        ratio, current, size, limit, points = max(entries)
+        print(f"{kind:<16}{layer:<11}{len(entries):>8}{over_limit:>7}{current:>14.4g}{size:>11}{limit:>12.4g}{ratio:>8.1%}  "
+              f"{place_text(points)}" + ("  VIOLATION" if ratio > 1.0 else ""))
+
+    # Each pad: its current, and the worst item of the metal and vias that join it to the ring
+    by_pad = defaultdict(list)
+    for kind, layer in items:
+        if kind != "pad connection":
+            continue
+        for entry in items[kind, layer]:
+            points = entry[4]
+            span = (min(points[0], points[2]), min(points[1], points[3]), max(points[0], points[2]), max(points[1], points[3]))
+            nearest = min(pads, key=lambda pad: distance(pads[pad], span))
+            by_pad[nearest].append((entry, layer))
+    print(f"{'pad':<28}{'pad (mA)':>10}  {'layer':<11}{'current (mA)':>14}{'size':>11}{'limit (mA)':>12}{'use':>8}  place (um)")
+    dead = []
+    for pad in sorted(pads):
+        if pad_current[pad] <= 0.0:
+            dead.append(pad)
+        if by_pad[pad]:
+            (ratio, current, size, limit, points), layer = max(by_pad[pad])
+            print(f"{pad:<28}{pad_current[pad]:>10.4g}  {layer:<11}{current:>14.4g}{size:>11}{limit:>12.4g}{ratio:>8.1%}  {place_text(points)}")
+        else:
+            print(f"{pad:<28}{pad_current[pad]:>10.4g}  no pad connection items")
+    delivered, drawn_ma = sum(pad_current.values()), core_ma
+    print(f"{net}: the pads deliver {delivered:.4g} mA in all, for {drawn_ma:.4g} mA of the core")
+
+    # Worst items of the net
+    ranked = sorted(((entry, kind, layer) for (kind, layer), entries in items.items() for entry in entries), reverse=True)
+    print(f"{'rank':<6}{'class':<16}{'layer':<11}{'current (mA)':>14}{'size':>11}{'limit (mA)':>12}{'use':>8}  {'place (um)':<44}over")
+    for rank, ((ratio, current, size, limit, points), kind, layer) in enumerate(ranked[:args.worst], 1):
+        print(f"{rank:<6}{kind:<16}{layer:<11}{current:>14.4g}{size:>11}{limit:>12.4g}{ratio:>8.1%}  {place_text(points):<44}{over(points)}")
+
+    # Verdict of the net
+    problems = []
+    if rows == 0:
+        problems.append("no resistors")
+    absent = sorted(drawn - set(read), key=order.get)
+    if absent:
+        problems.append(f"{path} has no resistor on {', '.join(absent)}, where the layout has wires of {net}")
+    if dead:
+        problems.append(f"no current enters at {', '.join(dead)}")
+    if abs(delivered - drawn_ma) > BALANCE * drawn_ma:
+        problems.append(f"the pads deliver {delivered:.4g} mA, while the core draws {drawn_ma:.4g} mA")
     for line, row in unclassified[:10]:
         print(f"{net}: unclassified, {path}:{line}: {','.join(row)}")
-    if rows == 0:
-        print(f"{net}: no resistors")
-    if unclassified or violations or rows == 0:
-        print(f"{net}: {violations} violations, {len(unclassified)} resistors that lie on no grid wire, via or pad")
-        return 1
+    if unclassified:
+        problems.append(f"{len(unclassified)} resistors lie on no grid wire, via or pad")
+    if violations:
+        problems.append(f"items over the limit: {violations}")
+    print(f"{net}: {cell_rows} resistors inside cells and macros are left to their libraries")
+
+    def worst_of(kinds):
+        found = [(max(items[key])[0], key[1]) for key in items if key[0] in kinds and tech_layers[key[1]]["type"] in kinds[key[0]]]
+        return f"{max(found)[0]:.1%} ({max(found)[1]})" if found else "none"
+    worst_pad = max(((max(entries)[0][0], pad, max(entries)[1]) for pad, entries in by_pad.items()), default=None)
+    line = (f"{net}: worst grid wire {worst_of({'grid': ('ROUTING',)})}, worst via {worst_of({'grid': ('CUT',), 'pad connection': ('CUT',)})}, "
+            + (f"worst pad connection {worst_pad[0]:.1%} ({worst_pad[1]}, {worst_pad[2]})" if worst_pad else "no pad connection"))
+    for problem in problems:
+        print(f"{net}: {problem}")
+    if problems:
+        return 1, line + "; FAIL"
     print(f"{net}: no violations")
-    return 0
+    return 0, line
 
 
 if __name__ == "__main__":

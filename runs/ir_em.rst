@@ -1,0 +1,173 @@
+IR drop and EM at 1.25 times the workload's power
+=================================================
+
+This run made the hand-off's IR and EM reports from the current routed layout
+(``build/brg/final.def`` and ``final.odb``). Sign-off ran with only its power and ir checks
+(``build/signoff/irem_base``, SIGNOFF PARTIAL, both checks passed). It runs the testbench's
+workload on the final netlist at the typical corner (1.2 V), and solves each core rail
+statically at that power. It then writes the current in every resistor of the grid and the
+voltage at every cell pin. The workload drew 149.9 mW. Of that, 98.0 mW is in the pads, so the
+grid carries 51.9 mW, or 43.25 mA per rail.
+
+The requirement judges IR and EM at 1.25 times that power. A static solution is linear in the
+load currents, so we scale sign-off's currents and drops by 1.25 instead of solving again. The
+factor is set once (``POWER_SCALE`` in ``scripts/checks.mk``) and passed to both scripts.
+``make power-reports SIGNOFF_RUN=build/signoff/irem_base`` runs both checks with their bad-input
+cases and copies ``em.rpt``, ``ir.rpt`` and the two drop maps into ``build/handoff/power``.
+
+Static IR drop
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Workload
+     - At 1.25 times
+     - Limit
+     - Worst node (um)
+   * - VDD
+     - 0.272 %, 3.27 mV
+     - 0.340 %, 4.09 mV
+     - 2 %, 24 mV
+     - ``_053406_`` at (1347.33, 1931.25)
+   * - VSS
+     - 0.257 %, 3.09 mV
+     - 0.321 %, 3.86 mV
+     - 2 %, 24 mV
+     - ``clkbuf_0__000897_`` at (1397.04, 2525.43)
+
+The worst VDD node lies in the middle of the standard-cell band between the staging island and
+the north SRAM row, 824 um from the nearest VDD pad. The worst VSS node is a root buffer of the
+core clock in the gap between ``u_offset`` and ``u_nexus``. That one cell draws enough current
+to stand out from its neighbours in the map. From ``ir.rpt``::
+
+  rail      workload (%)  workload (mV)  scaled (%)  scaled (mV)  limit (%)  worst node (um)
+  VDD             0.2723          3.268      0.3404        4.085       2.00  _053406_ (1347.33, 1931.25)
+  VSS             0.2572          3.086      0.3215        3.858       2.00  clkbuf_0__000897_ (1397.04, 2525.43)
+  IR FIGURE PASS: worst rail VDD 0.3404 % of 2.0 %
+
+The maps show the worst drop in each 10 um tile, over the 242,292 VDD and 242,281 VSS pins of
+sign-off's solution. Tiles without a pin, such as the SRAMs and the keep-out in the southeast
+corner, stay white. The black squares are the rail's bond pads and the cross is the worst node.
+
+.. image:: ir_em_vdd.png
+   :width: 48%
+
+.. image:: ir_em_vss.png
+   :width: 48%
+
+Supply EM
+---------
+
+Each resistor's current, times 1.25, is divided by 60% of the technology LEF's DC limit for its
+width (or, for a via, its cut count). A pad connection is the metal and vias outside the core
+ring, together with the pad cells' and bond pads' own pins. The script read these names:
+
+- metal layers Metal1 to Metal5, TopMetal1 and TopMetal2, and via layers Via1 to Via4, TopVia1
+  and TopVia2, on both rails;
+- pads ``IO_BOND_u_pad_vdd_east``, ``_north``, ``_south``, ``_west_0`` and ``_west_1``, and the
+  same five for VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst grid wire
+     - Worst via
+     - Worst pad connection
+   * - VDD
+     - 33.6 % (Metal1 followpin, 0.44 um, 0.089 mA)
+     - 5.0 % (TopVia2)
+     - 11.9 % (east pad, Metal4)
+   * - VSS
+     - 25.4 % (Metal1 followpin)
+     - 5.7 % (TopVia2)
+     - 7.2 % (east pad, Metal4)
+
+The worst VDD segment is the followpin of the row just below ``u_sense``, where it leaves the
+west core ring. The ten worst segments of each rail are all pieces of that followpin (VDD) or of
+one followpin west of the island (VSS). ``em.rpt`` lists them and the worst item of every layer.
+
+Each pad's current is what crosses the edge of its bond pad. On each rail the five pads add up to
+54.06 mA, which equals 1.25 times the core's power over 1.2 V, so no current is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - VDD (mA)
+     - VSS (mA)
+   * - east
+     - 18.06
+     - 17.05
+   * - north
+     - 2.40
+     - 5.59
+   * - south
+     - 5.44
+     - 1.53
+   * - west_0
+     - 12.71
+     - 18.55
+   * - west_1
+     - 15.46
+     - 11.33
+
+From ``em.rpt``::
+
+  VDD: the pads deliver 54.06 mA in all, for 54.06 mA of the core
+  VSS: the pads deliver 54.06 mA in all, for 54.06 mA of the core
+  VDD: worst grid wire 33.6% (Metal1), worst via 5.0% (TopVia2), worst pad connection 11.9% (IO_BOND_u_pad_vdd_east, Metal4)
+  VSS: worst grid wire 25.4% (Metal1), worst via 5.7% (TopVia2), worst pad connection 7.2% (IO_BOND_u_pad_vss_east, Metal4)
+  EM CHECK PASS
+
+The north and south pads carry far less than the east and west ones. In the VDD wiring we found
+TopMetal2 straps from the east and west pad cells to the core ring, and none from the north and
+south pads, so their current must reach the ring through the pad ring's own supply bus. We
+checked this on VDD only. It breaks no limit, but the grid is fed mainly from two sides.
+
+Against the previous layout
+---------------------------
+
+The project checks on the layout of ``routed_signoff_hold`` gave the figures on the left
+(*Sign-off runs*, section Whole run on the layout of ``routed_signoff_hold``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 1.25 times
+     - ``routed_signoff_hold``
+     - This layout
+   * - VDD drop
+     - 0.350 %
+     - 0.340 %
+   * - VSS drop
+     - 0.317 %
+     - 0.321 %
+   * - Worst grid wire
+     - 34.2 % (Metal1 followpin)
+     - 33.6 % (Metal1 followpin)
+   * - Worst via
+     - under 6 %
+     - 5.7 %
+
+Estimates and what was not checked
+----------------------------------
+
+- The SRAMs' currents come from their Liberty power, in which several internal power entries
+  are zero, and reach the grid through their LEF abstracts. The macros account for 4.96 mW of
+  the 51.9 mW, and every figure over them is an estimate. No item of either ten-worst list lies
+  over a macro.
+- Sign-off leaves out the pad cells' own current on the core rails. IOVDD and IOVSS were not
+  analysed, since they feed no core cell.
+- The workload's activity comes from a simulation without cell delays, so glitch power is left
+  out.
+- Only the static drop at the typical corner was solved. Dynamic drop was not analysed.
+- The cuts' limits are read as mA per cut (case B3 of *Hoddesdonite-BRG design review*).
+- 39,014 VDD and 42,001 VSS resistors lie inside cells and macros. They were left to the
+  libraries and not judged.
+- The pad ring's supply bus counts as a pad connection, and each of its items is given to the
+  nearest pad of its rail.
+
+Nothing failed in this run.
