@@ -203,3 +203,38 @@ check-bist: | $(CHECKS_BUILD)/bist
 	@$(call reject,$(bist_check) $(BIST_NETLIST) $(bist_faulty_models),$(CHECKS_BUILD)/bist/case_offset_bit_stuck.log,BIST FAIL,u_offset failed)
 	@$(call accept,$(bist_check) $(BIST_NETLIST) $(CHECK_MODELS),$(CHECKS_BUILD)/bist/bist.rpt,BIST PASS)
 	@grep -E '^(bist check|BIST)' $(CHECKS_BUILD)/bist/bist.rpt
+
+# Worst paths and their causes, and the flow's reading of sign-off's worst endpoints
+# Both read a sign-off run's parasitics and slacks. They are records rather than checks, but a report
+# that cannot be read must still stop them, as the truncated case shows.
+paths_dir := $(CHECKS_BUILD)/paths
+paths_corners := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+.PHONY: report-worst-paths report-timing-compare
+
+report-worst-paths:
+	@mkdir -p $(paths_dir)
+	@$(call reject,python3 scripts/worst_paths.py tests/cases/worst_paths/truncated.rpt --side hold,$(paths_dir)/case_truncated.log,WORST PATHS FAIL,has no slack)
+	@for mode in func shift bist; do for entry in $(paths_corners); do \
+	  corner=$${entry%%:*}; name=$${entry#*:}; side=$$([ $$corner = slow ] && echo setup || echo hold); \
+	  WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SPEF=$(SIGNOFF_RUN)/parasitics/$$name.spef \
+	    WORST_REPORT=$(paths_dir)/$${mode}_$$corner.rpt WORST_DB=$(BRG_BUILD)/13_fill.odb \
+	    $(PLACE_ROUTE) scripts/worst_paths.tcl > $(paths_dir)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(paths_dir)/$${mode}_$$corner.log; exit 1; }; \
+	  python3 scripts/worst_paths.py $(paths_dir)/$${mode}_$$corner.rpt --side $$side \
+	    $$([ $$side = setup ] && echo --by-group) > $(paths_dir)/$${mode}_$$corner.txt || { cat $(paths_dir)/$${mode}_$$corner.txt; exit 1; }; \
+	  echo "== $$mode $$corner $$side"; grep -E '^(group|  causes)' $(paths_dir)/$${mode}_$$corner.txt; \
+	done; done
+
+# The 40 worst hold endpoints at the fast corner and setup endpoints at the slow corner, in func mode
+report-timing-compare:
+	@mkdir -p $(paths_dir)
+	@for entry in fast:fast_1p32V_m40C:min:hold slow:slow_1p08V_125C:max:setup; do \
+	  set -- $$(echo $$entry | tr : ' '); corner=$$1; name=$$2; side=$$3; check=$$4; \
+	  awk -F'\t' -v side=$$side -v check=$$check -v corner=$$corner '$$1 == "slack" && $$2 == side && $$3 == check { print corner "\t" side "\t" $$5 "\t" $$6 }' \
+	    $(SIGNOFF_RUN)/timing/func/$$name/sta.tsv | sort -t "$$(printf '\t')" -k3,3g | head -n 40; \
+	done > $(paths_dir)/compare_ends.txt
+	@test $$(wc -l < $(paths_dir)/compare_ends.txt) -eq 80 || { echo "report-timing-compare: sign-off's slacks in $(SIGNOFF_RUN) are missing"; exit 1; }
+	@COMPARE_STAGE=13_fill COMPARE_ENDS=$(paths_dir)/compare_ends.txt COMPARE_REPORT=$(paths_dir)/compare.txt \
+	  $(PLACE_ROUTE) scripts/timing_compare.tcl > $(paths_dir)/compare.log 2>&1 || { tail -n 20 $(paths_dir)/compare.log; exit 1; }
+	@cat $(paths_dir)/compare.txt
