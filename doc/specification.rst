@@ -216,12 +216,23 @@ replaced by the figures of the first synthesis.
      - 500
 
 That is about 29,500 cells after synthesis and 31,000 once scan, the clock
-trees and repair are in. The specification's limits plan 62,000 cells for the
-synthesized netlist, so the estimate leaves room. The sizing parameter is
-``SLOTS``, the number of outstanding command slots. It is 64 by default and
-may be set from 48 to 96. Each slot costs about 100 cells in the CAM and the
-slot table, so 48 slots save about 1,600 cells and 96 slots add about
-3,200.
+trees and repair are in. The specification's limits hold the synthesized
+netlist to at most 62,000 cells, twice that estimate. The sizing parameter is
+``SLOTS``, the number of outstanding command slots. The plan counted 64, the
+architects accept 48 to 96, and the design is built at 48, the smallest
+allowed setting. Each slot costs about 100 cells in the CAM and the slot
+table, so 48 slots save about 1,600 cells against 64.
+
+The design is larger than that estimate, and its measured size is the planned
+size from here on. Synthesis gives 49,498 cells at 48 slots, and the routed
+layout holds 67,662 standard cells without fill, with the clock trees, the
+repair and hold buffers, ties and antenna diodes. The estimate counted 3,800
+cells for the six crossing FIFOs and their handshakes, but each FIFO keeps its
+16 words in flip-flops. One 34-bit FIFO synthesized alone has 2,459 cells, 590
+of them flip-flops, so the six take about 14,000 cells. The per-slot tables of
+``tag_xlate`` and ``rdy_sched`` are also held in flip-flops and make part of
+the rest, which was not measured module by module. No logic was added or
+removed for the size.
 
 Memories
 --------
@@ -504,7 +515,11 @@ prints the figures (``1_floorplan.log``).
 
 The plan estimated 0.75 mm2 of cells for about 31,000 placed cells. The scan
 netlist of the frozen RTL has 49,505 cells, 10,132 of them flip-flops, and
-1,007,816 um2 of cell area. The macro area comes from the LEF sizes in the
+1,007,816 um2 of cell area. With the ready pins timed on the rising edge only,
+synthesis gives 49,498 cells, and the layout of commit ``b12f4f8`` places
+67,662 standard cells without fill. The difference from the estimate is
+explained in section Units. The specification's limits hold the synthesized
+netlist to 62,000 cells and the die to 8,341,000 um2. The macro area comes from the LEF sizes in the
 memory table:
 
 .. list-table::
@@ -841,8 +856,13 @@ The self-checking testbench models the USB controller and host, the
 link-layer device with eight targets, and an SPI master, and checks every
 host-visible outcome against the reference model. Its workload run, sustained
 mixed reads and writes to eight targets, gives the activity for power, and
-the read and write stream runs print the throughput figures. The project's
-own scripts cover the scan shift simulation, the four-state reset simulation,
-the floorplan and scan targets, the clock insertion and trunk width, and EM
-and IR at 1.25 times the workload's power. Which finding each run covers is
-listed in *Hoddesdonite-BRG design review*.
+the read and write stream runs print the throughput figures. The runs
+``+test=reset_pin``, ``+test=reset_soft`` and ``+test=reset_all`` apply every
+reset at its minimum length, alone and together, in mid-traffic from a random
+start state, with an access at each port in the first cycle after it ends. The
+unit benches of ``usb_cdc`` and ``sas_cdc`` assert the reset in every cycle of
+one word's crossing in each direction and check the FIFOs after each. The
+project's own scripts cover the scan shift simulation, the four-state reset
+simulation, the floorplan and scan targets, the clock insertion and trunk
+width, and EM and IR at 1.25 times the workload's power. Which finding each run
+covers is listed in *Hoddesdonite-BRG design review*.

@@ -152,3 +152,39 @@ history that was not kept (shown in italics). Their changes were committed again
      - 14 tracks at global route, cleared by detailed route
      - 0
      - 68,544 cells, 1.189 mm2 cell area; trunk check: 0 of 4,019 segments narrow
+   * - ``rebuild_ready_rise``
+     - ``096968e`` (flow of ``691d3db``)
+     - clean rebuild with the ready pins on the rising edge only; sign-off ``--only slack``
+     - +0.479 (sign-off)
+     - 0
+     - -0.016 (sign-off, fast; the flow read +0.12)
+     - 15 tracks at global route, cleared by detailed route
+     - 0
+     - hold missed at ``u_dout0.u_macro/A_MEN``; the list of hand-delayed pins no longer fitted
+   * - ``routed_extracted``
+     - ``9999e87`` (before the bank buffer)
+     - routed stages time on their own extraction at sign-off's corner scaling, plain aim
+     - +0.623 (sign-off)
+     - 0
+     - +0.016 (sign-off, fast)
+     - 10 tracks at global route, cleared by detailed route
+     - 0
+     - worst hold at SRAM inputs behind the ECO's bank clock buffer
+   * - ``routed_bank_buffer``
+     - ``9999e87``
+     - banks moved up their tree get a buffer of their own at the tree stage
+     - +0.712 (sign-off)
+     - 0
+     - +0.064 (sign-off, fast)
+     - 10 tracks at global route, cleared by detailed route
+     - 0
+     - worst setup: bank read paths, ``u_dout1`` clocked 0.28 ns after its read flops
+   * - ``routed_bank_lead``
+     - ``b12f4f8``
+     - banks lead their read flops by 0.15 ns at the tree stage; fill, GDS; whole ``make signoff``
+     - +0.899 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 10 tracks at global route, cleared by detailed route
+     - 0
+     - 67,662 standard cells without fill, 1.178 mm2 cell area
