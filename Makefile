@@ -14,6 +14,7 @@ include flow.mk
 include scripts/checks.mk
 include tests/unit.mk
 include model/model.mk
+include handoff.mk
 -include tb/bench.mk
 
 SIGNOFF_CONFIG := signoff/brg.toml

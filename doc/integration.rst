@@ -13,129 +13,24 @@ Pads
 The ring holds 75 signal pads, 5 VDD and 5 VSS pads for the core, and 2
 IOVDD and 2 IOVSS pads for the ring itself. Every pad cell is 80 um wide and
 180 um deep, with a 70 um bond pad outside it. Outputs use the 16 mA driver.
-The tables give the order along each side, counted from the corner named
-first.
 
-North, west to east
-~~~~~~~~~~~~~~~~~~~
+The pad list below is generated from the routed layout and its constraint
+views by ``make pad-list``. Pads are numbered counter-clockwise as seen from
+above, starting at the north end of the west side, as package pins are
+counted. X and Y give the centre of each bond pad in um from the lower left
+corner of the die. For a signal pad the supply column names its I/O and core
+supplies, and for a supply pad the net that it feeds. The clock column gives
+what each pin is timed against in func mode. That is the clock of its input or
+output delay, the clock that it carries, the constant that holds it, or the
+8 ns bound of an asynchronous pin. The last column gives the scan pins of shift
+mode and the value of each mode strap in the three modes.
 
-===  ==================  ===================  ======================
-No.  Pin                 Pad cell             Instance
-===  ==================  ===================  ======================
-1    ``usb_flag_i[0]``   sg13g2_IOPadIn       ``u_pad_usb_flag_0``
-2    ``usb_flag_i[1]``   sg13g2_IOPadIn       ``u_pad_usb_flag_1``
-3    ``usb_flag_i[2]``   sg13g2_IOPadIn       ``u_pad_usb_flag_2``
-4    ``usb_flag_i[3]``   sg13g2_IOPadIn       ``u_pad_usb_flag_3``
-5    ``usb_addr_o[0]``   sg13g2_IOPadOut16mA  ``u_pad_usb_addr_0``
-6    ``usb_addr_o[1]``   sg13g2_IOPadOut16mA  ``u_pad_usb_addr_1``
-7    ``usb_rd_n_o``      sg13g2_IOPadOut16mA  ``u_pad_usb_rd_n``
-8    ``usb_oe_n_o``      sg13g2_IOPadOut16mA  ``u_pad_usb_oe_n``
-9    ``usb_wr_n_o``      sg13g2_IOPadOut16mA  ``u_pad_usb_wr_n``
-10   ``usb_pktend_n_o``  sg13g2_IOPadOut16mA  ``u_pad_usb_pktend_n``
-11   ``usb_clk_o``       sg13g2_IOPadOut16mA  ``u_pad_usb_clk_o``
-12   ``usb_clk_i``       sg13g2_IOPadIn       ``u_pad_usb_clk_i``
-13   VDD                 sg13g2_IOPadVdd      ``u_pad_vdd_north``
-14   ``core_clk_i``      sg13g2_IOPadIn       ``u_pad_core_clk``
-15   VSS                 sg13g2_IOPadVss      ``u_pad_vss_north``
-16   ``rst_n_i``         sg13g2_IOPadIn       ``u_pad_rst_n``
-17   ``spi_sck_i``       sg13g2_IOPadIn       ``u_pad_spi_sck``
-18   ``spi_cs_n_i``      sg13g2_IOPadIn       ``u_pad_spi_cs_n``
-19   ``spi_mosi_i``      sg13g2_IOPadIn       ``u_pad_spi_mosi``
-20   ``spi_miso_o``      sg13g2_IOPadOut16mA  ``u_pad_spi_miso``
-21   ``test_mode_i``     sg13g2_IOPadIn       ``u_pad_test_mode``
-22   ``scan_en_i``       sg13g2_IOPadIn       ``u_pad_scan_en``
-23   ``bist_mode_i``     sg13g2_IOPadIn       ``u_pad_bist_mode``
-24   ``sas_clk_i``       sg13g2_IOPadIn       ``u_pad_sas_clk``
-===  ==================  ===================  ======================
+The floorplan check in CI holds the placed pads to this list and to the pin
+sides in *Hoddesdonite-BRG specification*, section Pads, so a pad that has
+moved fails it. ``make handoff`` fails while the committed list differs from
+the routed layout.
 
-West, north to south
-~~~~~~~~~~~~~~~~~~~~
-
-===  =================  =====================  ====================
-No.  Pin                Pad cell               Instance
-===  =================  =====================  ====================
-1    ``usb_dq_io[15]``  sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_15``
-2    ``usb_dq_io[14]``  sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_14``
-3    ``usb_dq_io[13]``  sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_13``
-4    VDD                sg13g2_IOPadVdd        ``u_pad_vdd_west_0``
-5    ``usb_dq_io[12]``  sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_12``
-6    ``usb_dq_io[11]``  sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_11``
-7    IOVDD              sg13g2_IOPadIOVdd      ``u_pad_iovdd_west``
-8    ``usb_dq_io[10]``  sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_10``
-9    ``usb_dq_io[9]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_9``
-10   VSS                sg13g2_IOPadVss        ``u_pad_vss_west_0``
-11   ``usb_dq_io[8]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_8``
-12   ``usb_dq_io[7]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_7``
-13   VDD                sg13g2_IOPadVdd        ``u_pad_vdd_west_1``
-14   ``usb_dq_io[6]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_6``
-15   ``usb_dq_io[5]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_5``
-16   IOVSS              sg13g2_IOPadIOVss      ``u_pad_iovss_west``
-17   ``usb_dq_io[4]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_4``
-18   ``usb_dq_io[3]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_3``
-19   VSS                sg13g2_IOPadVss        ``u_pad_vss_west_1``
-20   ``usb_dq_io[2]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_2``
-21   ``usb_dq_io[1]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_1``
-22   ``usb_dq_io[0]``   sg13g2_IOPadInOut16mA  ``u_pad_usb_dq_0``
-===  =================  =====================  ====================
-
-East, north to south
-~~~~~~~~~~~~~~~~~~~~
-
-===  ==================  ===================  =====================
-No.  Pin                 Pad cell             Instance
-===  ==================  ===================  =====================
-1    ``sas_tx_rdy_i``    sg13g2_IOPadIn       ``u_pad_sas_tx_rdy``
-2    ``sas_tx_d_o[15]``  sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_15``
-3    ``sas_tx_d_o[14]``  sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_14``
-4    ``sas_tx_d_o[13]``  sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_13``
-5    ``sas_tx_d_o[12]``  sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_12``
-6    VDD                 sg13g2_IOPadVdd      ``u_pad_vdd_east``
-7    ``sas_tx_d_o[11]``  sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_11``
-8    ``sas_tx_d_o[10]``  sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_10``
-9    ``sas_tx_d_o[9]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_9``
-10   ``sas_tx_d_o[8]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_8``
-11   IOVDD               sg13g2_IOPadIOVdd    ``u_pad_iovdd_east``
-12   ``sas_tx_clk_o``    sg13g2_IOPadOut16mA  ``u_pad_sas_tx_clk``
-13   IOVSS               sg13g2_IOPadIOVss    ``u_pad_iovss_east``
-14   ``sas_tx_d_o[7]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_7``
-15   ``sas_tx_d_o[6]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_6``
-16   ``sas_tx_d_o[5]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_5``
-17   ``sas_tx_d_o[4]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_4``
-18   VSS                 sg13g2_IOPadVss      ``u_pad_vss_east``
-19   ``sas_tx_d_o[3]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_3``
-20   ``sas_tx_d_o[2]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_2``
-21   ``sas_tx_d_o[1]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_1``
-22   ``sas_tx_d_o[0]``   sg13g2_IOPadOut16mA  ``u_pad_sas_tx_d_0``
-23   ``sas_tx_ctl_o``    sg13g2_IOPadOut16mA  ``u_pad_sas_tx_ctl``
-===  ==================  ===================  =====================
-
-South, west to east
-~~~~~~~~~~~~~~~~~~~
-
-===  ==================  ===================  =====================
-No.  Pin                 Pad cell             Instance
-===  ==================  ===================  =====================
-1    ``sas_rx_d_i[15]``  sg13g2_IOPadIn       ``u_pad_sas_rx_d_15``
-2    ``sas_rx_d_i[14]``  sg13g2_IOPadIn       ``u_pad_sas_rx_d_14``
-3    ``sas_rx_d_i[13]``  sg13g2_IOPadIn       ``u_pad_sas_rx_d_13``
-4    ``sas_rx_d_i[12]``  sg13g2_IOPadIn       ``u_pad_sas_rx_d_12``
-5    ``sas_rx_d_i[11]``  sg13g2_IOPadIn       ``u_pad_sas_rx_d_11``
-6    ``sas_rx_d_i[10]``  sg13g2_IOPadIn       ``u_pad_sas_rx_d_10``
-7    VDD                 sg13g2_IOPadVdd      ``u_pad_vdd_south``
-8    ``sas_rx_d_i[9]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_9``
-9    ``sas_rx_d_i[8]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_8``
-10   ``sas_rx_d_i[7]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_7``
-11   ``sas_rx_d_i[6]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_6``
-12   ``sas_rx_d_i[5]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_5``
-13   ``sas_rx_d_i[4]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_4``
-14   VSS                 sg13g2_IOPadVss      ``u_pad_vss_south``
-15   ``sas_rx_d_i[3]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_3``
-16   ``sas_rx_d_i[2]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_2``
-17   ``sas_rx_d_i[1]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_1``
-18   ``sas_rx_d_i[0]``   sg13g2_IOPadIn       ``u_pad_sas_rx_d_0``
-19   ``sas_rx_ctl_i``    sg13g2_IOPadIn       ``u_pad_sas_rx_ctl``
-20   ``sas_rx_rdy_o``    sg13g2_IOPadOut16mA  ``u_pad_sas_rx_rdy``
-===  ==================  ===================  =====================
+.. include:: pad_list.rst
 
 The 250 um square at the southeast corner of the core is kept free for the
 product team's process monitor and fuse bank. It holds no cells and no
@@ -288,29 +183,165 @@ sign-off netlist.
 Hand-off views
 --------------
 
+``make handoff`` builds every view into ``build/handoff`` from the final
+routed database of the flow, and runs the flow first where that database is
+missing or older than its sources. Each view is then read back by the open
+tool that reads it next. KLayout opens the GDS, and OpenROAD reads the LEF,
+links both netlists and reads each Liberty, SPEF and SDC file onto the linked
+netlist. The target fails on a view that is missing, empty or unreadable, and
+it first shows the check rejecting a bad view of each kind
+(``make check-view-faults``). Once every view has passed, ``SHA256SUMS`` lists
+them.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 12 26 44 18
 
    * - View
+     - File
      - Contents
+     - Corner or mode
    * - GDS
-     - The full chip with pad ring, seal ring and metal fill
+     - ``brg_chip.gds``
+     - The full chip with pad ring, bond pads, seal ring and fill, a copy of
+       the GDS that sign-off's DRC and LVS read
+     -
    * - LEF
-     - Abstract of the chip
+     - ``brg_chip.lef``
+     - Abstract of the chip: the 2,888 um die, the 79 pins by name on
+       TopMetal2 over their bond pads, and blockages
+     -
    * - Liberty
-     - Timing model of ``brg_chip`` at the slow and fast corners
+     - ``brg_chip_<corner>.lib``
+     - Timing model of ``brg_chip`` from the sign-off netlist and that
+       corner's SPEF
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C, func mode
    * - Netlist
-     - Sign-off Verilog netlist of ``brg_chip``, with scan stitched
+     - ``brg_chip.v``, ``brg_chip_pg.v``
+     - The sign-off netlist as LVS and gate-level simulation read it, with
+       scan stitched, and a copy with supply connections
+     -
    * - SPEF
-     - Parasitics of the routed chip at maximum and minimum RC
+     - ``brg_chip_<corner>.spef``
+     - Parasitics of the routed chip at each corner's RC
+     - max, nominal and min RC
    * - SDC
-     - Constraints for the func, shift and bist modes
-   * - Reports
-     - IR drop and EM at 1.25 times the workload's power
+     - ``brg_chip_<mode>.sdc``
+     - Constraints of each mode as the timer holds them on the routed netlist
+     - func, shift, bist
+   * - Pad list
+     - ``pad_list.rst``
+     - The pad list of section Pads, written from the routed layout
+     -
 
-The Makefile builds every view from a clean checkout of the repository with
-the installed tools. The pad list and pin order are the tables above.
+The IR drop and EM reports at 1.25 times the workload's power come from the
+sign-off run and ``make check-ir`` and ``make check-em``, not from
+``make handoff``.
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist is the flow's ``final.v``, which leaves out the pad corners, pad
+fillers, bond pads and filler cells. The copy with supplies has the same cells
+and the ports VDD, VSS, IOVDD and IOVSS, and is linked against the kit's LEF
+views, where every supply pin is found connected.
+
+The LEF is the router's abstract with every occupied layer blocked. Metal1 to
+TopMetal1 are blocked over the whole die and TopMetal2 inside the seal ring.
+The signal pins and the five VDD, five VSS, two IOVDD and two IOVSS pin shapes
+lie on TopMetal2 over the bond pads.
+
+The parasitics come from one extraction of the final database with the kit's
+rules file and the cut resistances that sign-off sets (Cont 22 ohm, Via1 to
+Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm). As in sign-off's own files, the
+corners differ only in the SPEF's capacitance unit, which is 1.12 pF at the
+slow corner (max RC), 1 pF at the typical and 0.88 pF at the fast corner (min
+RC).
+
+Each mode's SDC is written by the timer after it has read that mode's
+constraint file (``constraints/brg_<mode>.sdc``) on the routed netlist with
+propagated clocks and the slow parasitics. We write it this way rather than
+copy the ``effective.sdc`` that sign-off writes, because make can then rebuild
+it from the final database without a sign-off run. On the layout of the last
+sign-off run, each view held the same statements as sign-off's own, except the
+board load, which sign-off writes in fF and the views in pF.
+
+Each corner's Liberty model is written in a session of its own, with only that
+corner's Liberty views loaded, because with several corners in one session the
+fast model takes the slow corner's clock-to-output. The sessions read the
+sign-off netlist rather than the database. The database keeps the router's own
+estimate of sign-off timing, under which the router read 10.91 ns late and
+7.93 ns early from the falling sas_clk edge to ``sas_tx_d_o[0]`` at 7 pF, where
+OpenSTA read 9.64 and 8.65 ns on the same netlist and parasitics. The functional constraints are read
+without their three ``set_driving_cell`` lines, because the model would count
+each driving cell into every arc from its port. The level above brings its own
+drivers.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models hold func mode alone, with ``test_mode_i``, ``scan_en_i``
+and ``bist_mode_i`` held at 0, so those three pins have no arcs. The model
+writer leaves out path exceptions with ``-through`` or ``-to``, so the
+waived hold check of the data pads' enable and the 8 ns bound on
+``spi_miso_o`` are missing, and the model may be tighter than the chip.
+
+The setup and hold checks at the model's inputs include the chip's own 5%
+OCV, while its delay arcs do not, so the level above derates the arcs as it
+derates any cell. We compared the slow model with flat timing of the netlist in
+OpenSTA once, by hand, with the 5% derates at the level above, without driving
+cells or input transitions on either side, and with 7 pF on the two outputs of
+the table. The slacks at
+``usb_dq_io[3]`` and ``sas_rx_d_i[5]`` agreed within 1 ps. Outputs timed
+against a forwarded clock lose the credit for the clock path that launch and
+capture share inside the chip, so the model reads them pessimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port, slow corner
+     - Setup, model (ns)
+     - Setup, flat (ns)
+     - Hold, model (ns)
+     - Hold, flat (ns)
+   * - ``usb_dq_io[3]``, input
+     - 2.344
+     - 2.344
+     - 1.476
+     - 1.476
+   * - ``sas_rx_d_i[5]``
+     - 2.596
+     - 2.596
+     - 1.202
+     - 1.203
+   * - ``sas_tx_d_o[0]``
+     - 2.693
+     - 2.773
+     - 0.721
+     - 1.110
+   * - ``usb_rd_n_o``
+     - 1.936
+     - 2.094
+     - 1.281
+     - 1.435
+
+Without derates the model's output arcs agreed with flat timing within 9 ps.
+The typical and fast models were not compared.
+
+The SPEF files leave out the 75 port nets. Their pad pins abut the bond pads
+and have no wires, and the router's extraction lumps each bond pad's metal
+(about 1.6 pF) on its port net, which sign-off's extraction does not count. The
+extraction is the router's, not the one that sign-off runs. On the layout of
+the last sign-off run both held the same 68,461 nets, and the router's had 3.2%
+more capacitance in total, with the median net 3.0% higher, 5% of the nets
+more than 2% lower and 5% more than 10% higher. Resistance agreed within 0.5%.
+
+Every figure of the models that rests on an SRAM's timing is an estimate, as
+*Hoddesdonite-BRG specification*, section Memories, says of the kit's SRAM
+views. The fast model uses the SRAM views at -55 C. The LEF's blockage on
+TopMetal2 also covers the bond pads, so its pins can be reached only by
+bonding.
 
 Open items
 ----------

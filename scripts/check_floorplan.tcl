@@ -1,5 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets
-# Reads BRG_BUILD/placed.def. BRG_CHECK_FAULTS may name a script that plants faults first.
+# Reads BRG_BUILD/placed.def and the pad list doc/pad_list.rst (or BRG_PAD_LIST). BRG_CHECK_FAULTS
+# may name a script that plants faults first.
 
 source flow/common.tcl
 source flow/settings/floorplan.tcl
@@ -158,6 +159,145 @@ foreach pin [$block getBTerms] {
     set pad [lmap term [$net getITerms] { expr {[[$term getMTerm] getName] eq "pad" && [dict exists $listed [[$term getInst] getName]] ? $term : [continue]} }]
     if {![llength $pad]} {
         fault pads "chip pin [$pin getName] has no pad of the lists"
+    }
+}
+
+# Pin sides of the specification, where the first matching pattern decides
+set specified_sides {
+    usb_dq_io* west
+    sas_tx_*   east
+    sas_rx_*   south
+    usb_*      north
+    *_clk_i    north
+    rst_n_i    north
+    spi_*      north
+    test_mode_i north
+    scan_en_i  north
+    bist_mode_i north
+}
+foreach pin [$block getBTerms] {
+    if {[[$pin getNet] getSigType] ne "SIGNAL"} continue
+    set name [$pin getName]
+    set wanted ""
+    foreach {pattern side} $specified_sides {
+        if {[string match $pattern $name]} {
+            set wanted $side
+            break
+        }
+    }
+    set pads [lmap term [[$pin getNet] getITerms] { expr {[string match sg13g2_IOPad* [[[$term getInst] getMaster] getName]] ? [$term getInst] : [continue]} }]
+    if {$wanted eq ""} {
+        fault sides "chip pin $name has no side in the specification"
+    } elseif {[llength $pads] == 1 && [side_of [lindex $pads 0]] ne $wanted} {
+        fault sides "$name lies on the [side_of [lindex $pads 0]] side, where the specification puts it on the $wanted"
+    }
+}
+
+# Five core VDD and five VSS pads, each supply on every side
+set core_supply_pads {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss}
+dict for {supply master} $core_supply_pads {
+    set sides {}
+    foreach inst $pad_cells {
+        if {[[$inst getMaster] getName] eq $master} {
+            dict incr sides [side_of $inst]
+        }
+    }
+    set count [tcl::mathop::+ 0 {*}[dict values $sides]]
+    if {$count != 5} {
+        fault sides "$count $supply pads, where the specification has 5"
+    }
+    foreach side {north west east south} {
+        if {![dict exists $sides $side]} {
+            fault sides "the $side side has no $supply pad"
+        }
+    }
+}
+
+# Pads against the committed pad list
+# A row gives the bond pad's centre. Its pad must stand on the same edge and be centred on it along
+# the edge, its bond pad must lie there, and the chip pin over the bond pad must be the row's.
+set pad_list_file [expr {[info exists ::env(BRG_PAD_LIST)] ? $::env(BRG_PAD_LIST) : "doc/pad_list.rst"}]
+proc read_pad_list {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set borders [lsearch -all -regexp $lines {^=+(\s+=+)*\s*$}]
+    if {[llength $borders] != 3} {
+        error "$path has [llength $borders] table borders, not 3"
+    }
+    set spans [regexp -all -inline -indices {=+} [lindex $lines [lindex $borders 0]]]
+    lset spans end 1 end
+    set columns [lmap span $spans { string trim [string range [lindex $lines [lindex $borders 0]+1] {*}$span] }]
+    set rows {}
+    foreach line [lrange $lines [lindex $borders 1]+1 [lindex $borders 2]-1] {
+        set row {}
+        foreach column $columns span $spans {
+            dict set row $column [string trim [string range $line {*}$span] " `"]
+        }
+        lappend rows $row
+    }
+    return $rows
+}
+if {[catch {read_pad_list $pad_list_file} pad_list]} {
+    fault pad_list "the pad list cannot be read: $pad_list"
+    set pad_list {}
+}
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc pin_at {x y} {
+    foreach port [[ord::get_db_block] getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+                    return [$port getName]
+                }
+            }
+        }
+    }
+    return ""
+}
+set number 0
+set in_list {}
+foreach row $pad_list {
+    if {[catch {dict get $row No.} found] || $found ne [incr number]} {
+        fault pad_list "row $number of the pad list is numbered [expr {[dict exists $row No.] ? [dict get $row No.] : {not at all}}]"
+        break
+    }
+    if {[catch {dict get $row Instance} name] || [catch {dbu [dict get $row {X (um)}]} x] || [catch {dbu [dict get $row {Y (um)}]} y]} {
+        fault pad_list "row $number of the pad list lacks an instance or a centre"
+        continue
+    }
+    dict set in_list $name 1
+    set inst [$block findInst $name]
+    set bond [$block findInst IO_BOND_$name]
+    if {$inst eq "NULL" || $bond eq "NULL"} {
+        fault pad_list "$name of the pad list has no pad or no bond pad"
+        continue
+    }
+    set edge [dict get $row Edge]
+    if {[[$inst getMaster] getName] ne [dict get $row {Pad cell}]} {
+        fault pad_list "$name is a [[$inst getMaster] getName], the pad list has [dict get $row {Pad cell}]"
+    }
+    if {[side_of $inst] ne $edge} {
+        fault pad_list "$name lies on the [side_of $inst] side, the pad list has the $edge"
+    }
+    lassign [centre [$bond getBBox]] bond_x bond_y
+    if {abs($bond_x - $x) > 1 || abs($bond_y - $y) > 1} {
+        fault pad_list [format "the bond pad of %s is centred at (%.3f, %.3f), the pad list has (%.3f, %.3f)" $name [um $bond_x] [um $bond_y] [um $x] [um $y]]
+    }
+    lassign [centre [$inst getBBox]] pad_x pad_y
+    set along [expr {$edge in {north south} ? $pad_x - $x : $pad_y - $y}]
+    if {abs($along) > 1} {
+        fault pad_list [format "%s stands %.3f um along the %s edge from where the pad list has it" $name [um $along] $edge]
+    }
+    if {[pin_at $bond_x $bond_y] ne [dict get $row Pin]} {
+        fault pad_list "the bond pad of $name carries [pin_at $bond_x $bond_y], the pad list has [dict get $row Pin]"
+    }
+}
+foreach inst $pad_cells {
+    if {![dict exists $in_list [$inst getName]]} {
+        fault pad_list "[$inst getName] is not in the pad list"
     }
 }
 

@@ -1,5 +1,5 @@
 # Faults planted in the placed design for the floorplan check, one for each of its rules
-# expect: utilization keepout pads macros scan layers
+# expect: utilization keepout pads sides pad_list macros scan layers
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -28,6 +28,25 @@ $second setPlacementStatus PLACED
 lassign [$first getLocation] x y
 $first setLocation {*}[$second getLocation]
 $second setLocation $x $y
+
+# Sides: the receive pad of sas_rx_d_i[0] swapped with the east VDD pad, which also leaves the east
+# side without VDD
+set receive [$block findInst u_pad_sas_rx_d_0]
+set supply [$block findInst u_pad_vdd_east]
+$receive setPlacementStatus PLACED
+$supply setPlacementStatus PLACED
+lassign [$receive getLocation] x y
+set orientation [$receive getOrient]
+$receive setOrient [$supply getOrient]
+$receive setLocation {*}[$supply getLocation]
+$supply setOrient $orientation
+$supply setLocation $x $y
+
+# Pad list: the pad of spi_miso_o moved 20 um east, still in order and on its side
+set moved [$block findInst u_pad_spi_miso]
+$moved setPlacementStatus PLACED
+lassign [$moved getLocation] x y
+$moved setLocation [expr {$x + [dbu 20]}] $y
 
 # Macros: a data-out bank of the lower row turned pins down, onto the back of the data-in row
 foreach inst [$block getInsts] {
