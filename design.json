@@ -81,9 +81,9 @@
       "+test=order",
       "+test=errors",
       "+test=aborts",
-      "+test=reset_pin",
-      "+test=reset_soft",
-      "+test=reset_all",
+      "+test=reset_pin +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_soft +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_all +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=regs"
     ],
     "timescale": "1ns/1ps"

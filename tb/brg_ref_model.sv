@@ -5,8 +5,10 @@ package brg_ref_model_pkg;
 
   // The model runs the Command and Task Management IUs in the order the host
   // sends them, as the bridge decodes them. It learns of completions when the
-  // host sees them, which is later than the bridge frees its resources, so its
-  // TASK SET FULL and overlap predictions hold only while nothing completes.
+  // host sees them, and of a target's RESPONSE or COMMAND frame when the device
+  // passes it, which is earlier or later than the bridge acts on them. Its TASK
+  // SET FULL and overlap predictions therefore hold only while none of these
+  // falls between a command's sending and its decoding.
   class brg_ref_model;
     brg_cmd outstanding[bit [15:0]];
     int slots_used;
@@ -21,6 +23,12 @@ package brg_ref_model_pkg;
     int unsigned crc_count;
     int unsigned discard_count;
     int slot_limit = SLOTS;
+
+    // Nexus recovery per target, from a reset until the target's RESPONSE to its
+    // I_T NEXUS RESET. A USB or SAS reset leaves the command logic running, and
+    // the commands it ended keep their slots, SAS tags and records until then.
+    bit recovering[TARGETS];
+    brg_cmd ended[TARGETS][$];
 
     function bit lun_ok(brg_cmd c);
       if (c.lun[0] != 0 || c.lun[1] > 7) return 0;
@@ -62,9 +70,12 @@ package brg_ref_model_pkg;
         expect_response(c, RC_OVERLAPPED_TAG);
         return;
       end
-      waits = c.candidate && reads_active[t] > 0;
-      // Records that hold sense data are known only while a run keeps them
-      // there on purpose (sense_records), with the status pipe held
+
+      // Every command to a target in recovery waits, and so does a read behind
+      // another read of its target. Records that hold sense data are known only
+      // while a run keeps them there on purpose (sense_records), with the status
+      // pipe held.
+      waits = recovering[t] || (c.candidate && reads_active[t] > 0);
       if (slots_used >= slot_limit || tags_used[t] >= SAS_TAGS
           || (waits && (cdbs_waiting >= CDB_RECORDS || cdbs_waiting + sense_records >= RECORDS))) begin
         tsf_count++;
@@ -73,7 +84,7 @@ package brg_ref_model_pkg;
         return;
       end
 
-      // Slot, SAS tag and, for a waiting read, a CDB record
+      // Slot, SAS tag and, for a waiting command, a CDB record
       outstanding[c.tag] = c;
       c.exp_slot = 1;
       c.accepted = 1;
@@ -81,9 +92,13 @@ package brg_ref_model_pkg;
       tags_used[t]++;
       cmd_count++;
       if (c.candidate) begin
+        c.exp_read = 1;
         reads_active[t]++;
-        if (waits) cdbs_waiting++;
-        else blocking_read[t] = c;
+        if (!waits) blocking_read[t] = c;
+      end
+      if (waits) begin
+        c.exp_waiting = 1;
+        cdbs_waiting++;
       end
       if (c.datapres == 1) expect_sense(c, ST_CHECK_CONDITION, 0);
       else if (c.datapres == 2) expect_sense(c, c.status, c.sense.size());
@@ -120,8 +135,9 @@ package brg_ref_model_pkg;
         tmf_pending[t] = c;
         return;
       end
-      if (m.candidate && !m.issued && blocking_read[m.target] != null && blocking_read[m.target] != m
-          && !blocking_read[m.target].responded) begin
+      if ((m.exp_waiting && recovering[m.target])
+          || (m.candidate && !m.issued && blocking_read[m.target] != null && blocking_read[m.target] != m
+              && !blocking_read[m.target].responded)) begin
         // Still waiting for its target: freed at once, no TASK frame
         m.aborted = 1;
         m.abort_waiting = 1;
@@ -136,6 +152,15 @@ package brg_ref_model_pkg;
       tmf_pending[t] = c;
     endfunction
 
+    // A read no longer holds its target
+    function void end_read(brg_cmd c);
+      if (c.exp_read) begin
+        c.exp_read = 0;
+        reads_active[c.target]--;
+      end
+      if (blocking_read[c.target] == c) blocking_read[c.target] = null;
+    endfunction
+
     // Resources of a command go back
     function void free_slot(brg_cmd c);
       int t = c.target;
@@ -144,10 +169,10 @@ package brg_ref_model_pkg;
       if (outstanding.exists(c.tag) && outstanding[c.tag] == c) outstanding.delete(c.tag);
       slots_used--;
       tags_used[t]--;
-      if (c.candidate) begin
-        if (!c.responded) reads_active[t]--;
-        if (!c.issued && blocking_read[t] != c) cdbs_waiting--;
-        if (blocking_read[t] == c) blocking_read[t] = null;
+      end_read(c);
+      if (c.exp_waiting) begin
+        c.exp_waiting = 0;
+        cdbs_waiting--;
       end
     endfunction
 
@@ -161,21 +186,36 @@ package brg_ref_model_pkg;
       free_slot(c);
     endfunction
 
-    // A waiting read got its COMMAND frame
+    // A waiting command got its COMMAND frame
     function void issued(brg_cmd c);
-      if (c.candidate && c.exp_slot && blocking_read[c.target] != c) begin
+      if (!c.exp_slot) return;
+      if (c.exp_waiting) begin
+        c.exp_waiting = 0;
         cdbs_waiting--;
-        blocking_read[c.target] = c;
       end
+      if (c.candidate) blocking_read[c.target] = c;
     endfunction
 
     // The target sent the RESPONSE of c
     function void responded(brg_cmd c);
-      if (c.candidate && c.exp_slot) reads_active[c.target]--;
+      if (c.exp_read) begin
+        c.exp_read = 0;
+        reads_active[c.target]--;
+      end
     endfunction
 
-    // Every outstanding command and function ends without status
-    function void reset(bit pin, real grace_ns);
+    // The target answered its I_T NEXUS RESET: its recovery is over, and what the
+    // reset ended gives back its resources
+    function void recovery_ended(int t);
+      recovering[t] = 0;
+      foreach (ended[t][i]) free_slot(ended[t][i]);
+      ended[t].delete();
+    endfunction
+
+    // Every outstanding command and function ends without status. The host's
+    // tags are free at once, the bridge's resources at once or, after a USB or
+    // SAS reset (keep_slots), when the target's recovery ends.
+    function void reset(bit pin, real grace_ns, bit keep_slots);
       brg_cmd list[$];
       foreach (outstanding[tag]) list.push_back(outstanding[tag]);
       foreach (list[i]) begin
@@ -184,7 +224,12 @@ package brg_ref_model_pkg;
         list[i].kill_grace_ns = grace_ns;
         list[i].may_complete = list[i].expect_kind != EXPECT_NONE;
         list[i].expect_kind = EXPECT_NONE;
-        free_slot(list[i]);
+        end_read(list[i]);
+        if (keep_slots) begin
+          outstanding.delete(list[i].tag);
+          ended[list[i].target].push_back(list[i]);
+        end
+        else free_slot(list[i]);
       end
       for (int t = 0; t < TARGETS; t++) begin
         if (tmf_pending[t] != null) begin
@@ -195,10 +240,12 @@ package brg_ref_model_pkg;
           tmf_pending[t].expect_kind = EXPECT_NONE;
         end
         tmf_pending[t] = null;
-        reads_active[t] = 0;
-        blocking_read[t] = null;
+        if (!keep_slots) begin
+          foreach (ended[t][i]) free_slot(ended[t][i]);
+          ended[t].delete();
+        end
+        recovering[t] = 1;
       end
-      cdbs_waiting = 0;
       sense_records = 0;
       if (pin) begin
         cmd_count = 0;

@@ -30,8 +30,6 @@ module brg_runs (
   bit exact_discards = 1;
 
   initial begin
-    rst_n = 0;
-    test_mode = 0;
     scan_en = 0;
     bist_mode = 0;
   end
@@ -71,13 +69,11 @@ module brg_runs (
     bit [31:0] value;
     reg_check(REG_CMD_COUNT, refm.cmd_count, 32'hFFFF_FFFF, "CMD_COUNT");
     reg_check(REG_TSF_COUNT, refm.tsf_count, 32'hFFFF_FFFF, "TSF_COUNT");
+    reg_check(REG_CRC_COUNT, refm.crc_count, 32'hFFFF_FFFF, "CRC_COUNT");
     if (exact_discards) begin
-      reg_check(REG_CRC_COUNT, refm.crc_count, 32'hFFFF_FFFF, "CRC_COUNT");
       reg_check(REG_DISCARD_COUNT, refm.discard_count, 32'hFFFF_FFFF, "DISCARD_COUNT");
       return;
     end
-    reg_read(REG_CRC_COUNT, value);
-    if (value < refm.crc_count) fail($sformatf("CRC_COUNT %0d, at least %0d frames had a bad CRC", value, refm.crc_count));
     reg_read(REG_DISCARD_COUNT, value);
     if (value < refm.discard_count) fail($sformatf("DISCARD_COUNT %0d, at least %0d were discarded", value, refm.discard_count));
   endtask
@@ -86,12 +82,16 @@ module brg_runs (
   // Resets
 
   // The models forget what a reset ends: commands lose their status, the
-  // targets are owed nexus recovery, the host drops the USB side.
-  task automatic reset_models(reset_e kind);
+  // targets are owed nexus recovery, the host drops the USB side. A USB or SAS
+  // reset leaves the command logic running, so the commands it ends keep their
+  // slots until their target's recovery. So does a soft reset of both sides
+  // without CORE_RESET, for which kept is 1.
+  task automatic reset_models(reset_e kind, int kept = -1);
     bit pin = kind == RESET_PIN;
     bit usb_side = kind != RESET_SAS;
     bit sas_side = kind != RESET_USB;
-    refm.reset(pin, kind == RESET_SAS ? 3000.0 : 300.0);
+    bit commands_kept = kept < 0 ? kind == RESET_USB || kind == RESET_SAS : kept != 0;
+    refm.reset(pin, kind == RESET_SAS ? 3000.0 : 300.0, commands_kept);
     dev.reset_notice(kind == RESET_USB ? 2000.0 : 200.0, pin, sas_side);
     if (pin) begin
       own_addr_reg = 0;
@@ -137,14 +137,8 @@ module brg_runs (
     reset_e kind;
     kind = (mask & CORE_RESET) || (usb_side && sas_side) ? RESET_CORE : usb_side ? RESET_USB : RESET_SAS;
     traffic_on = 0;
-    while (u_spi.busy) #(10.0);
-    fork
-      reg_write(REG_CONTROL, mask);
-    join_none
-    while (spi_cs_n) #(1.0);
-    #(u_spi.cs_fall_ns + 3950.0 - $realtime);
-    edge_ns = $realtime;
-    reset_models(kind);
+    control_write(mask, edge_ns);
+    reset_models(kind, (mask & CORE_RESET) == 0);
     closed_from_ns = edge_ns + 60.0 + 10 * core_ns + 4 * SAS_NS;
     closed_to_ns = edge_ns + SOFT_RESET_CYCLES * core_ns - 3 * SAS_NS;
     #(closed_from_ns - $realtime);
@@ -154,11 +148,14 @@ module brg_runs (
       usb_abandon = 1;
       while (usb_abandon) #(1.0);
     end
-    if (sas_side) sas_quiet = 1;
+    if (sas_side) close_sas();
 
     // Something waits at each port for the first cycle after the reset
     preload_command();
-    if (sas_side) stale_frame();
+    if (sas_side) begin
+      first_cycle_frame();
+      stale_frame();
+    end
 
     fork
       begin
@@ -183,6 +180,68 @@ module brg_runs (
     reg_check(REG_CONTROL, 0, 32'h7, "CONTROL after a soft reset");
   endtask
 
+  // Writes CONTROL and returns at the frame's 40th rising SCK edge
+  task automatic control_write(input bit [31:0] mask, output realtime edge_ns);
+    while (u_spi.busy) #(10.0);
+    fork
+      reg_write(REG_CONTROL, mask);
+    join_none
+    while (spi_cs_n) #(1.0);
+    #(u_spi.cs_fall_ns + 3950.0 - $realtime);
+    edge_ns = $realtime;
+  endtask
+
+  // Soft resets that overlap. USB_RESET starts first, and a write of USB_RESET and
+  // SAS_RESET during it starts SAS_RESET without extending the USB reset, so each
+  // port reopens 1,024 core cycles after its own start, and CONTROL shows the SAS
+  // reset alone once the USB reset has ended.
+  task automatic staggered_resets();
+    realtime usb_edge_ns;
+    realtime sas_edge_ns;
+    real length_ns = SOFT_RESET_CYCLES * core_ns;
+    real margin_ns = 60.0 + 10 * core_ns + 4 * SAS_NS;
+    traffic_on = 0;
+    control_write(USB_RESET, usb_edge_ns);
+    reset_models(RESET_USB);
+    #(usb_edge_ns + margin_ns - $realtime);
+    usb_quiet = 1;
+    usb_abandon = 1;
+    while (usb_abandon) #(1.0);
+
+    control_write(USB_RESET | SAS_RESET, sas_edge_ns);
+    reset_models(RESET_SAS);
+    #(sas_edge_ns + margin_ns - $realtime);
+    close_sas();
+    preload_command();
+    first_cycle_frame();
+    stale_frame();
+    fork
+      begin
+        #(usb_edge_ns + length_ns - 3 * SAS_NS - $realtime);
+        usb_quiet = 0;
+        usb_first_access_ns = 0;
+        usb_watch_ns = $realtime;
+      end
+      begin
+        #(sas_edge_ns + length_ns - 3 * SAS_NS - $realtime);
+        sas_quiet = 0;
+        sas_open_ns = 0;
+        sas_watch_ns = $realtime;
+      end
+      begin
+        // A read's value is taken at the end of its command byte, 800 ns in
+        reg_check(REG_CONTROL, USB_RESET | SAS_RESET, 32'h7, "CONTROL with USB_RESET and SAS_RESET overlapping");
+        if ($realtime + 800.0 < usb_edge_ns + length_ns + 200.0) #(usb_edge_ns + length_ns - 600.0 - $realtime);
+        reg_check(REG_CONTROL, SAS_RESET, 32'h7, "CONTROL after USB_RESET ended during SAS_RESET");
+      end
+    join
+    #(SAS_NS * 20);
+    check_reopen("USB", usb_first_access_ns, usb_edge_ns, USB_NS);
+    check_reopen("SAS", sas_open_ns, sas_edge_ns, SAS_NS);
+    reg_check(REG_CRC_COUNT, refm.crc_count, 32'hFFFF_FFFF, "CRC_COUNT after a frame in the first cycle after the SAS reset");
+    reg_check(REG_CONTROL, 0, 32'h7, "CONTROL after overlapping soft resets");
+  endtask
+
   task automatic check_reopen(string port, realtime opened_ns, realtime edge_ns, real period_ns);
     real length_ns = SOFT_RESET_CYCLES * core_ns;
     real slack_ns = 160.0 + 12 * core_ns + 8 * period_ns;
@@ -202,8 +261,27 @@ module brg_runs (
     host.send(c);
   endtask
 
-  // A frame the device sends the moment sas_rx_rdy_o rises; its target is in
-  // nexus recovery then, so the bridge discards it
+  // The SAS port is closed: the device drops the frame it was sending and starts
+  // nothing until it sees sas_rx_rdy_o high again
+  task automatic close_sas();
+    sas_quiet = 1;
+    sas_wait_ready = 1;
+    dev.current = null;
+  endtask
+
+  // The first frame after the reset, sent in the first cycle that sas_rx_rdy_o is
+  // high. Its bad CRC is counted in CRC_COUNT only if the bridge took every word,
+  // which check_counters sees at the end of the run if no rst_n_i comes between.
+  task automatic first_cycle_frame();
+    bit [7:0] none[$];
+    brg_sas_frame f = dev.targets[2].response_frame(16'd9, ST_GOOD, 2'd0, none, 8'h0);
+    f.words[f.words.size() - 1] ^= 32'h0000_0001;
+    dev.inject(f);
+    refm.crc_count++;
+  endtask
+
+  // A frame right behind it; its target is in nexus recovery then, so the bridge
+  // discards it
   task automatic stale_frame();
     bit [7:0] none[$];
     brg_sas_frame f = dev.targets[3].response_frame(16'd7, ST_GOOD, 2'd0, none, 8'h0);
@@ -231,15 +309,26 @@ module brg_runs (
     fail($sformatf("STATUS %08h still shows targets in nexus recovery", value));
   endtask
 
-  // rst_n_i from time 0, then addresses; judge no output before reset has acted
+  // rst_n_i until exactly its minimum length after the last clock has started,
+  // then addresses; judge no output before reset has acted.
+  // The simulator clears a flop on an edge of its reset, and a random start can
+  // leave a reset synchronizer's input low with no edge to come. So rst_n_i falls
+  // just after time zero with test_mode_i high, which lifts every synchronizer's
+  // input until then, and test_mode_i falls before the first clock edge.
   task automatic bring_up();
+    test_mode = 1;
+    rst_n = 1;
+    #(0.1);
     rst_n = 0;
+    #(0.1);
+    test_mode = 0;
     reset_models(RESET_PIN);
     #(100.0);
     checks_on = 1;
     usb_quiet = 1;
     sas_quiet = 1;
-    #(PIN_RESET_NS - 100.0);
+    sas_wait_ready = 1;
+    #(clocks_running_ns + PIN_RESET_NS - $realtime);
     release_pin();
     start_up(0);
   endtask
@@ -495,9 +584,11 @@ module brg_runs (
   // ------------------------------------------------------------------
   // read_stream and write_stream: long commands, device back to back
 
+  // The window of 64 KB past the first and last 8 KB holds 64 full frames and the
+  // turn from one command to the next
   localparam int STREAM_COMMANDS = 2;
-  localparam int STREAM_BYTES = 65536;
-  localparam int STREAM_SKIP = 16384;
+  localparam int STREAM_BYTES = 40960;
+  localparam int STREAM_SKIP = 8192;
 
   task automatic run_read_stream();
     brg_cmd reads[$];
@@ -1063,6 +1154,14 @@ module brg_runs (
     f.target = -1;
     dev.inject(f);
     refm.discard_count++;
+
+    // The rest of a frame whose descriptor was lost counts once
+    f = new();
+    f.target = -1;
+    f.words = '{32'h0000_0000, 32'h1234_5678, 32'h9ABC_DEF0};
+    f.ctls = '{CTL_MIDDLE, CTL_MIDDLE, CTL_LAST};
+    dev.inject(f);
+    refm.discard_count++;
     c = new_read(fresh_tag(), 1, 4096);
     host.send(c);
     await(c);
@@ -1257,12 +1356,13 @@ module brg_runs (
     reset_models(RESET_PIN);
     #(SAS_NS);
     usb_quiet = 1;
-    sas_quiet = 1;
+    close_sas();
     usb_abandon = 1;
     while (usb_abandon) #(1.0);
     #(fall_ns + PIN_RESET_NS - 2000.0 - $realtime);
     c = new_nodata(fresh_tag(), 4);
     host.send(c);
+    first_cycle_frame();
     stale_frame();
     #(fall_ns + PIN_RESET_NS - $realtime);
     released_ns = $realtime;
@@ -1278,11 +1378,13 @@ module brg_runs (
     check_pin_reopen(released_ns);
     stop_traffic();
 
-    // Registers and counters are back at their reset values
+    // Registers and counters are back at their reset values, and the bad frame
+    // sent in the first cycle was counted
     reg_check(REG_OWN_ADDR, 0, 32'hFFFF_FFFF, "OWN_ADDR after rst_n_i");
     reg_check(REG_TARGET_ADDR + 7'd5, 0, 32'hFFFF_FFFF, "TARGET_ADDR5 after rst_n_i");
     reg_check(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after rst_n_i");
     reg_check(REG_CMD_COUNT, refm.cmd_count, 32'hFFFF_FFFF, "CMD_COUNT after rst_n_i");
+    reg_check(REG_CRC_COUNT, refm.crc_count, 32'hFFFF_FFFF, "CRC_COUNT after rst_n_i");
 
     // The command taken at the first cycle waits for a recovery that the
     // start-up sequence's SAS reset ends
@@ -1307,6 +1409,7 @@ module brg_runs (
       host_recovery(2);
       drain();
     end
+    recovery_records();
     reset_during_sense();
     reset_with_sense_held();
     start_traffic(1024, 8192, 1);
@@ -1314,6 +1417,64 @@ module brg_runs (
     stop_traffic();
     drain();
     probe_records();
+  endtask
+
+  // Commands to a target in nexus recovery wait in their slots with their CDBs in
+  // records. Targets 0 to 3 keep back the RESPONSE to their I_T NEXUS RESET, and
+  // the others finish recovery and hold one read each at its RESPONSE. Waiting
+  // commands to both kinds of target then take the records until the next one
+  // gets TASK SET FULL, while a command that need not wait is still taken. An
+  // ABORT TASK of a waiting command frees it and its record at once.
+  task automatic recovery_records();
+    brg_cmd held[$];
+    brg_cmd list[$];
+    brg_cmd c;
+    bit [31:0] value;
+    int polls;
+    for (int t = 0; t < 4; t++) dev.targets[t].hold_recovery = 1;
+    soft_reset(SAS_RESET, 0);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end while (value[15:8] != 8'h0F && polls < 40);
+    if (value[15:8] != 8'h0F) fail($sformatf("STATUS %08h, expected targets 0 to 3 alone in nexus recovery", value));
+    #(5000.0);
+
+    for (int t = 4; t < TARGETS; t++) begin
+      c = new_read(fresh_tag(), t, 1024, 0);
+      c.hold = 1;
+      host.send(c);
+      held.push_back(c);
+    end
+    foreach (held[i]) await_issued(held[i]);
+
+    // Reads and commands without data to the targets in recovery, a second read
+    // to each of the others, then more than the records hold
+    for (int i = 0; i < 12; i++) list.push_back(i % 3 == 1 ? new_nodata(fresh_tag(), i % 4) : new_read(fresh_tag(), i % 4, 2048));
+    for (int t = 4; t < TARGETS; t++) list.push_back(new_read(fresh_tag(), t, 2048));
+    list.push_back(new_nodata(fresh_tag(), 6));
+    list.push_back(new_read(fresh_tag(), 1, 1024));
+    list.push_back(new_nodata(fresh_tag(), 2, OP_SYNC_CACHE10));
+    list.push_back(new_read(fresh_tag(), 5, 1024));
+    list.push_back(new_tmf(fresh_tag(), 0, TMF_ABORT_TASK, list[0].tag));
+    list.push_back(new_nodata(fresh_tag(), 3));
+    list.push_back(new_read(fresh_tag(), 2, 1024));
+    foreach (list[i]) host.send(list[i]);
+    while (host.out_pipe[0].size() != 0) #(100.0);
+    #(3000.0);
+    note($sformatf("%0d commands answered TASK SET FULL with the CDB records taken during recovery", refm.tsf_count));
+    reg_check(REG_TSF_COUNT, refm.tsf_count, 32'hFFFF_FFFF, "TSF_COUNT with the CDB records taken during recovery");
+    reg_check(REG_CMD_COUNT, refm.cmd_count, 32'hFFFF_FFFF, "CMD_COUNT with the CDB records taken during recovery");
+    reg_check(REG_STATUS, {1'b0, 7'(refm.slots_used), 8'h0, 8'h0F, 8'h0}, 32'h7F00_FF00,
+              "STATUS slots and recovery with the CDB records taken");
+
+    for (int t = 0; t < 4; t++) dev.targets[t].release_recovery();
+    foreach (held[i]) held[i].hold = 0;
+    wait_recovery();
+    foreach (list[i]) await(list[i]);
+    foreach (held[i]) await(held[i]);
+    drain();
   endtask
 
   // A SAS reset while one target's commands hold sense data behind the held
@@ -1414,6 +1575,14 @@ module brg_runs (
     host_recovery(1);
     drain();
 
+    // The two side resets overlapping
+    start_traffic(1024, 8192, 0);
+    #(10000.0 + rnd_range(0, 10000));
+    staggered_resets();
+    stop_traffic();
+    wait_recovery();
+    drain();
+
     // rst_n_i while all soft resets run
     start_traffic(1024, 8192, 0);
     #(15000.0 + rnd_range(0, 10000));
@@ -1431,21 +1600,29 @@ module brg_runs (
     reset_models(RESET_PIN);
     #(SAS_NS);
     usb_quiet = 1;
-    sas_quiet = 1;
+    close_sas();
     usb_abandon = 1;
     while (usb_abandon) #(1.0);
     #(fall_ns + PIN_RESET_NS - 1000.0 - $realtime);
     c = new_nodata(fresh_tag(), 6);
     host.send(c);
+    first_cycle_frame();
     stale_frame();
     #(fall_ns + PIN_RESET_NS - $realtime);
     released_ns = $realtime;
-    release_pin();
+    fork
+      release_pin();
+      begin
+        #(3 * core_ns);
+        reg_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID read in the first cycles after rst_n_i during soft resets");
+      end
+    join
     #(30 * SAS_NS);
     check_pin_reopen(released_ns);
     stop_traffic();
     reg_check(REG_CONTROL, 0, 32'hFFFF_FFFF, "CONTROL after rst_n_i during soft resets");
     reg_check(REG_OWN_ADDR, 0, 32'hFFFF_FFFF, "OWN_ADDR after rst_n_i during soft resets");
+    reg_check(REG_CRC_COUNT, refm.crc_count, 32'hFFFF_FFFF, "CRC_COUNT after rst_n_i during soft resets");
     start_up(0);
     await(c);
     host_recovery(1);

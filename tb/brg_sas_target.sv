@@ -19,8 +19,11 @@ package brg_sas_target_pkg;
     brg_cmd read_live;
     bit read_ended;
 
-    // Nexus recovery after a reset of the bridge
+    // Nexus recovery after a reset of the bridge. With hold_recovery the target
+    // keeps back its RESPONSE to the I_T NEXUS RESET until release_recovery.
     bit recovery_needed;
+    bit hold_recovery;
+    bit recovery_reply_held;
     bit clear_seen;
     realtime reset_ns;
     real command_grace_ns;
@@ -161,6 +164,8 @@ package brg_sas_target_pkg;
       c = sb.by_id[id];
       if (recovery_needed && now > reset_ns + command_grace_ns)
         fail($sformatf("target %0d: COMMAND of %s before the I_T NEXUS RESET that follows a reset", index, c.name()));
+      if (recovery_reply_held)
+        fail($sformatf("target %0d: COMMAND of %s before its recovery ended", index, c.name()));
       if (c.target != index) fail($sformatf("%s reached target %0d", c.name(), index));
       if (c.issued) fail($sformatf("second COMMAND frame for %s", c.name()));
       if (!c.accepted) fail($sformatf("COMMAND frame for %s, which the bridge should have refused", c.name()));
@@ -231,7 +236,8 @@ package brg_sas_target_pkg;
           read_live = null;
           read_ended = 0;
           recovery_needed = 0;
-          task_response(RC_COMPLETE, ITNR_TAG);
+          if (hold_recovery) recovery_reply_held = 1;
+          else task_response(RC_COMPLETE, ITNR_TAG);
         end
         default: fail($sformatf("target %0d: TASK frame with function %02h", index, function_code));
       endcase
@@ -242,6 +248,13 @@ package brg_sas_target_pkg;
       for (int i = queue.size() - 1; i >= 0; i--) if (queue[i].cmd == m) queue.delete(i);
       live.delete(m.sas_tag);
       m.phase = PH_DONE;
+    endfunction
+
+    function void release_recovery();
+      hold_recovery = 0;
+      if (!recovery_reply_held) return;
+      recovery_reply_held = 0;
+      task_response(RC_COMPLETE, ITNR_TAG);
     endfunction
 
     function void release_abort();
@@ -445,6 +458,7 @@ package brg_sas_target_pkg;
         read_live = null;
         read_ended = 1;
       end
+      if (!f.injected && f.frame_type == FT_RESPONSE && f.tag == ITNR_TAG) refm.recovery_ended(index);
       if (f.injected || c == null) return;
       if (f.frame_type == FT_DATA) c.frames_out++;
       if (f.frame_type == FT_XFER_RDY && f.first_window && c.first_xfer_ns == 0) c.first_xfer_ns = now;
@@ -469,7 +483,7 @@ package brg_sas_target_pkg;
     endfunction
 
     function bit busy();
-      return queue.size() != 0 || live.num() != 0 || held_aborts.size() != 0;
+      return queue.size() != 0 || live.num() != 0 || held_aborts.size() != 0 || recovery_reply_held;
     endfunction
   endclass
 

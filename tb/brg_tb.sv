@@ -109,6 +109,8 @@ module brg_tb;
     core_phase = 0.37 + (value % 7) * 1.13;
     usb_phase = 1.91 + (value % 5) * 1.57;
     sas_phase = 3.29 + (value % 11) * 1.43;
+    clocks_running_ns = core_phase > usb_phase ? core_phase : usb_phase;
+    if (sas_phase > clocks_running_ns) clocks_running_ns = sas_phase;
     fork
       begin
         #(core_phase);

@@ -43,7 +43,7 @@ module sas_dev_model (
       lower_ctl = 0;
     end
     else begin
-      dev.next_word(checks_on && (rdy_ok || budget > 0), ctl, word, $realtime);
+      dev.next_word(checks_on && (rdy_ok || budget > 0 && !sas_wait_ready), ctl, word, $realtime);
       if (ctl != CTL_IDLE) begin
         progress++;
         if (!rdy_ok) budget--;
@@ -55,13 +55,16 @@ module sas_dev_model (
     end
   end
 
-  // rx_rdy as the device samples it at this rising edge
+  // rx_rdy as the device samples it at this rising edge. After a reset of the port
+  // (sas_wait_ready) the device starts nothing until it has seen rx_rdy high, so its
+  // first word goes out in the first cycle that the port is open.
   always @(posedge sas_clk) begin
     rx_d <= lower_half;
     rx_ctl <= lower_ctl;
     if (rdy_mid === 1'b1) begin
       rdy_ok = 1;
       budget = 2;
+      sas_wait_ready = 0;
     end
     else rdy_ok = 0;
     if (checks_on) begin

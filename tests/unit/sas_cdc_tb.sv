@@ -8,8 +8,11 @@ module sas_cdc_tb;
 
   logic sas_clk = 1'b0;
   logic core_clk = 1'b0;
-  logic sas_rst_n = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic sas_rst_n = 1'b1;
+  logic core_rst_n = 1'b1;
+
+  // Resets fall just after time zero, so that they act on a random start state
+  initial #0.5 {sas_rst_n, core_rst_n} = '0;
 
   initial begin
     #3.1;
@@ -65,6 +68,12 @@ module sas_cdc_tb;
   int tx_rdy_low_pct = 0;
   int device_idle_pct = 20;
 
+  // Reset sweep: single words each way, started by the sweep
+  bit sweep_mode = 1'b0;
+  bit device_one = 1'b0;
+  bit tx_torn_ok = 1'b0;
+  int torn_words = 0;
+
   task automatic fault(string message);
     errors++;
     $display("ERROR %0t: %s", $time, message);
@@ -94,10 +103,12 @@ module sas_cdc_tb;
 
   always @(negedge sas_clk) begin
     logic send;
-    send = $urandom_range(0, 99) >= device_idle_pct && (device_sample || device_extra > 0);
+    if (sweep_mode) send = device_one && device_sample;
+    else send = $urandom_range(0, 99) >= device_idle_pct && (device_sample || device_extra > 0);
     if (send) begin
       if (!device_sample) device_extra = device_extra - 1;
-      device_word = {random_ctl(), rx_sequence};
+      device_one = 1'b0;
+      device_word = {sweep_mode ? 2'b11 : random_ctl(), rx_sequence};
       rx_sequence++;
       rx_expected.push_back(device_word);
     end else begin
@@ -150,7 +161,9 @@ module sas_cdc_tb;
       tx_expected.push_back(txw_data);
       tx_sequence++;
     end
-    if (!(txw_valid && !txw_ready)) begin
+    if (sweep_mode) begin
+      if (txw_valid && txw_ready) txw_valid <= 1'b0;
+    end else if (!(txw_valid && !txw_ready)) begin
       txw_valid <= $urandom_range(0, 99) < 70;
       txw_data <= {random_ctl(), tx_sequence};
     end
@@ -168,6 +181,19 @@ module sas_cdc_tb;
     logic [33:0] word;
     word = {device_upper[16], sas_tx_ctl, device_upper[15:0], sas_tx_d};
     if (!sas_rst_n && sas_tx_ctl) fault("transmit ctl not idle in reset");
+
+    // A reset between the two halves of a word leaves its lower half at zero. At the
+    // first edge after the reset falls the word may come whole or so torn, and it is
+    // lost otherwise.
+    if (tx_torn_ok) begin
+      tx_torn_ok = 1'b0;
+      if (tx_expected.size() != 0 && word != tx_expected[0] && word[32] == 1'b0 && word[15:0] == '0
+          && {word[33], word[31:16]} == {tx_expected[0][33], tx_expected[0][31:16]}) begin
+        torn_words++;
+        word = '0;
+      end
+      if (tx_expected.size() != 0 && word != tx_expected[0]) tx_expected.delete();
+    end
     if (word[33:32] != 2'b00) begin
       tx_words++;
       checks++;
@@ -219,6 +245,162 @@ module sas_cdc_tb;
     join
   endtask
 
+  // Both resets fall together here, so neither side of a FIFO opens until both are out
+  always @(posedge sas_clk or posedge core_clk) begin
+    if (!(sas_rst_n && core_rst_n)) begin
+      checks++;
+      if (rxw_valid || txw_ready || dut.u_rx_fifo.wready || dut.u_tx_fifo.rvalid)
+        fault($sformatf("FIFO open in reset: rxw_valid %b txw_ready %b rx wready %b tx rvalid %b", rxw_valid, txw_ready,
+                        dut.u_rx_fifo.wready, dut.u_tx_fifo.rvalid));
+    end
+  end
+
+  // Reset sweep across one word's crossing
+  localparam int KIND_RX = 0;
+  localparam int KIND_TX = 1;
+
+  int sas_edges = 0;
+  int core_edges = 0;
+  int sweep_trials = 0;
+  int mark_words = 0;
+  int rdy_worst = 0;
+
+  always @(sas_clk) sas_edges++;
+  always @(posedge core_clk) core_edges++;
+
+  function automatic string direction_name(input int kind);
+    return kind == KIND_RX ? "receive" : "transmit";
+  endfunction
+
+  task automatic start_word(input int kind);
+    mark_words = rx_words + tx_words;
+    if (kind == KIND_RX) begin
+      device_one = 1'b1;
+    end else begin
+      txw_valid <= 1'b1;
+      txw_data  <= {2'b11, tx_sequence};
+    end
+  endtask
+
+  function automatic bit word_done(input int kind);
+    if (kind == KIND_RX) return rx_words + tx_words == mark_words + 1 && dut.u_rx_fifo.wcount == 0;
+    return rx_words + tx_words == mark_words + 1 && dut.u_tx_fifo.wcount == 0;
+  endfunction
+
+  // Waits for the word, and gives its length in sas_clk edges (both) and core_clk edges
+  task automatic finish_word(input int kind, input string where, output int sas_length, output int core_length);
+    int sas_start;
+    int core_start;
+    int guard;
+    sas_start = sas_edges;
+    core_start = core_edges;
+    guard = 0;
+    while (!word_done(kind) && guard < 100) begin
+      @(posedge sas_clk);
+      guard++;
+    end
+    sas_length = sas_edges - sas_start;
+    core_length = core_edges - core_start;
+    checks++;
+    if (guard == 100) fault($sformatf("%s word %s did not arrive", direction_name(kind), where));
+  endtask
+
+  task automatic check_idle(input string where);
+    checks++;
+    if (dut.u_rx_fifo.wcount != 0 || dut.u_rx_fifo.rcount != 0 || dut.u_tx_fifo.wcount != 0 || dut.u_tx_fifo.rcount != 0)
+      fault($sformatf("FIFO not empty %s: receive %0d/%0d transmit %0d/%0d", where, dut.u_rx_fifo.wcount,
+                      dut.u_rx_fifo.rcount, dut.u_tx_fifo.wcount, dut.u_tx_fifo.rcount));
+    if (rxw_valid || dut.u_tx_fifo.rvalid) fault($sformatf("FIFO offers a word %s", where));
+    if (!(txw_ready && dut.u_rx_fifo.wready && sas_rx_rdy)) fault($sformatf("port closed %s", where));
+    if (sas_tx_ctl || sas_tx_d != '0) fault($sformatf("transmit pins not idle %s", where));
+    if (rx_expected.size() != 0 || tx_expected.size() != 0)
+      fault($sformatf("words still due %s: receive %0d transmit %0d", where, rx_expected.size(), tx_expected.size()));
+  endtask
+
+  // One trial: a word starts crossing, and both resets fall offset edges of one
+  // clock later. They release through two stages of their own clock, as rst_ctl
+  // gives the sas groups their reset. A word of the same direction waits for the
+  // first cycle after: the device sends it at the first edge at which it sees
+  // sas_rx_rdy high, or the core offers it in its first cycle out of reset.
+  task automatic reset_trial(input int kind, input bit on_core, input int offset);
+    string where;
+    int sas_length;
+    int core_length;
+    int opened;
+    int ready_at;
+    where = $sformatf("after a reset %0d %s edges into a %s word", offset, on_core ? string'("core") : string'("sas"),
+                      direction_name(kind));
+    sweep_trials++;
+
+    if (kind == KIND_RX) @(posedge sas_clk);
+    else @(posedge core_clk);
+    #0.5;
+    start_word(kind);
+    for (int edge_count = 0; edge_count < offset; edge_count++) begin
+      if (on_core) @(posedge core_clk);
+      else @(sas_clk);
+    end
+    #1.1;
+
+    sas_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    txw_valid = 1'b0;
+    device_one = 1'b0;
+    rx_expected.delete();
+    tx_torn_ok = 1'b1;
+    repeat ($urandom_range(3, 12)) @(posedge sas_clk);
+
+    if (kind == KIND_RX) start_word(kind);
+    #($urandom_range(0, 19999) / 1000.0);
+    fork
+      begin
+        @(posedge sas_clk);
+        @(posedge sas_clk);
+        #0.2 sas_rst_n = 1'b1;
+      end
+      begin
+        @(posedge core_clk);
+        @(posedge core_clk);
+        #0.2 core_rst_n = 1'b1;
+        #0.3;
+        if (kind == KIND_TX) start_word(kind);
+      end
+    join
+
+    // sas_rx_rdy follows the FIFO's room one edge later, as in any cycle
+    if (kind == KIND_RX) begin
+      opened = -1;
+      ready_at = -1;
+      for (int edge_count = 0; edge_count < 20 && ready_at < 0; edge_count++) begin
+        @(posedge sas_clk);
+        if (opened < 0 && dut.u_rx_fifo.wready) opened = edge_count;
+        if (sas_rx_rdy) ready_at = edge_count;
+      end
+      checks++;
+      if (opened < 0 || ready_at < 0 || ready_at - opened != 1)
+        fault($sformatf("sas_rx_rdy %0d edges after the FIFO opened (at %0d) %s", ready_at - opened, opened, where));
+    end
+    finish_word(kind, where, sas_length, core_length);
+    repeat (6) @(posedge sas_clk);
+    check_idle(where);
+  endtask
+
+  task automatic reset_sweep(input int kind);
+    int sas_length;
+    int core_length;
+    if (kind == KIND_RX) @(posedge sas_clk);
+    else @(posedge core_clk);
+    #0.5;
+    start_word(kind);
+    finish_word(kind, "before the sweep", sas_length, core_length);
+    repeat (6) @(posedge sas_clk);
+    check_idle("before the sweep");
+    $display("sas_cdc_tb: %s word crosses in %0d sas edges and %0d core edges", direction_name(kind),
+             sas_length, core_length);
+    for (int offset = 0; offset <= sas_length + 1; offset++) reset_trial(kind, 1'b0, offset);
+    for (int offset = 0; offset <= core_length + 1; offset++) reset_trial(kind, 1'b1, offset);
+  endtask
+
   initial begin
     #100;
     sas_rst_n = 1'b1;
@@ -253,6 +435,22 @@ module sas_cdc_tb;
       else reset_both(160.0, 30.0);
     end
     #20us;
+
+    // Resets in every cycle of one word's crossing, each direction, counted in each clock.
+    // The sweep starts from a reset, after the traffic has stopped.
+    sweep_mode = 1'b1;
+    rx_hold_pct = 0;
+    tx_rdy_low_pct = 0;
+    #2us;
+    reset_both(40.0, 170.0);
+    #1us;
+    rx_expected.delete();
+    rx_resync = 1'b0;
+    tx_resync = 1'b0;
+    reset_sweep(KIND_RX);
+    reset_sweep(KIND_TX);
+    $display("FIGURE reset_sweep_trials %0d", sweep_trials);
+    $display("sas_cdc_tb: %0d transmit words cut in half by a reset", torn_words);
 
     checks++;
     if (rx_words < 5000 || tx_words < 5000) fault($sformatf("only %0d receive and %0d transmit words", rx_words, tx_words));

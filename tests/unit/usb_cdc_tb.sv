@@ -354,8 +354,12 @@ module usb_cdc_tb;
   // Core side: command and data-out words
   bit flushing = 1'b0;
 
+  int cmd_taken = 0;
+  int dout_taken = 0;
+
   always @(posedge core_clk) begin
     if (cmd_valid & cmd_ready) begin
+      cmd_taken++;
       checks++;
       if (expect_cmd.size() == 0) begin
         fail($sformatf("unexpected command word %h", cmd_data));
@@ -368,6 +372,7 @@ module usb_cdc_tb;
       end
     end
     if (dout_valid & dout_ready) begin
+      dout_taken++;
       checks++;
       if (expect_dout.size() == 0) begin
         fail($sformatf("unexpected data-out word %h", dout_data));
@@ -577,6 +582,269 @@ module usb_cdc_tb;
     nodata_percent = $urandom_range(0, 5);
   endtask
 
+  // No FIFO side takes or offers a word while it is in reset. When both sides take
+  // their reset together, as in the chip, both stay closed until both are out of it.
+  bit resets_together = 1'b0;
+
+  always @(posedge usb_clk or posedge core_clk) begin
+    if (!core_rst_n | resets_together & !usb_rst_n) begin
+      checks++;
+      if (cmd_valid | dout_valid | stat_ready | din_ready)
+        fail($sformatf("core side open in reset: cmd %b dout %b stat_ready %b din_ready %b",
+                       cmd_valid, dout_valid, stat_ready, din_ready));
+    end
+    if (!usb_rst_n | resets_together & !core_rst_n) begin
+      checks++;
+      if (dut.u_cmd_fifo.wready | dut.u_dout_fifo.wready | dut.u_stat_fifo.rvalid | dut.u_din_fifo.rvalid)
+        fail("usb side of a FIFO open in reset");
+    end
+  end
+
+  // Reset sweep across one word's crossing
+  localparam int KIND_CMD   = 0;
+  localparam int KIND_DOUT  = 1;
+  localparam int KIND_STAT  = 2;
+  localparam int KIND_DIN   = 3;
+  localparam int KIND_FLUSH = 4;
+  localparam int KIND_CLOSE = 5;
+
+  int usb_edges = 0;
+  int core_edges = 0;
+  int stat_halves = 0;
+  int din_halves = 0;
+  int flush_phase = 0;
+  int sweep_trials = 0;
+  int first_access_worst = 0;
+  int mark_taken;
+  int mark_halves;
+  int mark_closes;
+  int mark_flushes;
+
+  always @(posedge usb_clk) begin
+    usb_edges++;
+    if (!usb_wr_n && usb_addr == 2'd1) stat_halves++;
+    if (!usb_wr_n && usb_addr == 2'd2) din_halves++;
+  end
+
+  // The data-out framer's side of a flush
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (flush_phase == 1 && dout_flush_ack) begin
+      dout_flush_req <= 1'b0;
+      flush_phase = 2;
+    end else if (flush_phase == 2 && !dout_flush_ack) begin
+      flush_phase = 3;
+    end
+  end
+
+  function automatic bit starts_on_usb(input int kind);
+    return kind == KIND_CMD || kind == KIND_DOUT;
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_CMD:   return "command";
+      KIND_DOUT:  return "data-out";
+      KIND_STAT:  return "status";
+      KIND_DIN:   return "data-in";
+      KIND_FLUSH: return "flush";
+      default:    return "close";
+    endcase
+  endfunction
+
+  task automatic mark_transfer();
+    mark_taken   = cmd_taken + dout_taken;
+    mark_halves  = stat_halves + din_halves;
+    mark_closes  = closes_reported;
+    mark_flushes = flushes_seen;
+  endtask
+
+  task automatic start_transfer(input int kind);
+    mark_transfer();
+    case (kind)
+      KIND_CMD, KIND_DOUT: begin
+        int index;
+        index = kind == KIND_CMD ? 0 : 1;
+        repeat (2) begin
+          out_buffer[index].push_back(out_value[index]);
+          out_value[index] = out_value[index] + 16'd1;
+        end
+      end
+      KIND_STAT: begin
+        stat_serial = stat_serial + 1;
+        stat_valid <= 1'b1;
+        stat_data  <= {1'b1, stat_serial};
+      end
+      KIND_DIN: begin
+        din_serial++;
+        din_valid <= 1'b1;
+        din_data  <= {2'b00, 32'(din_serial) ^ 32'ha5a5_0000};
+      end
+      KIND_FLUSH: begin
+        dout_flush_req <= 1'b1;
+        flush_phase = 1;
+      end
+      default: begin
+        din_valid <= 1'b1;
+        din_data  <= {2'b10, 32'h0};
+      end
+    endcase
+  endtask
+
+  function automatic bit transfer_done(input int kind);
+    case (kind)
+      KIND_CMD:   return cmd_taken + dout_taken == mark_taken + 1 && dut.u_cmd_fifo.wcount == 0;
+      KIND_DOUT:  return cmd_taken + dout_taken == mark_taken + 1 && dut.u_dout_fifo.wcount == 0;
+      KIND_STAT:  return stat_halves + din_halves == mark_halves + 2 && dut.u_stat_fifo.wcount == 0;
+      KIND_DIN:   return stat_halves + din_halves == mark_halves + 2 && dut.u_din_fifo.wcount == 0;
+      KIND_FLUSH: return flush_phase == 3 && flushes_seen == mark_flushes + 1;
+      default:    return closes_reported == mark_closes + 1 && dut.u_din_fifo.wcount == 0;
+    endcase
+  endfunction
+
+  // Waits for a transfer to finish, and gives its length in edges of each clock
+  task automatic finish_transfer(input int kind, input string where, output int usb_length, output int core_length);
+    int usb_start;
+    int core_start;
+    int guard;
+    usb_start = usb_edges;
+    core_start = core_edges;
+    guard = 0;
+    while (!transfer_done(kind) && guard < 200) begin
+      @(posedge usb_clk);
+      guard++;
+    end
+    usb_length = usb_edges - usb_start;
+    core_length = core_edges - core_start;
+    checks++;
+    if (guard == 200) begin
+      fail($sformatf("%s word %s did not finish", kind_name(kind), where));
+    end
+  endtask
+
+  // Every FIFO and port buffer empty, both sides open, and nothing left over
+  task automatic check_idle(input string where);
+    checks++;
+    if (dut.u_cmd_fifo.wcount != 0 || dut.u_cmd_fifo.rcount != 0 || dut.u_dout_fifo.wcount != 0
+        || dut.u_dout_fifo.rcount != 0 || dut.u_stat_fifo.wcount != 0 || dut.u_stat_fifo.rcount != 0
+        || dut.u_din_fifo.wcount != 0 || dut.u_din_fifo.rcount != 0) begin
+      fail($sformatf("FIFO not empty %s: cmd %0d/%0d dout %0d/%0d stat %0d/%0d din %0d/%0d", where,
+                     dut.u_cmd_fifo.wcount, dut.u_cmd_fifo.rcount, dut.u_dout_fifo.wcount, dut.u_dout_fifo.rcount,
+                     dut.u_stat_fifo.wcount, dut.u_stat_fifo.rcount, dut.u_din_fifo.wcount, dut.u_din_fifo.rcount));
+    end
+    if (cmd_valid | dout_valid | dut.u_stat_fifo.rvalid | dut.u_din_fifo.rvalid) begin
+      fail($sformatf("FIFO offers a word %s", where));
+    end
+    if (!(dut.u_cmd_fifo.wready & dut.u_dout_fifo.wready & stat_ready & din_ready)) begin
+      fail($sformatf("FIFO closed %s", where));
+    end
+    if (dut.u_usb_port.stat_count != 0 || dut.u_usb_port.din_count != 0 || dut.u_usb_port.cmd_half
+        || dut.u_usb_port.dout_half) begin
+      fail($sformatf("port buffers hold words %s: stat %0d din %0d halves %b%b", where, dut.u_usb_port.stat_count,
+                     dut.u_usb_port.din_count, dut.u_usb_port.cmd_half, dut.u_usb_port.dout_half));
+    end
+    if (expect_cmd.size() + expect_dout.size() + expect_stat.size() + expect_din.size() != 0) begin
+      fail($sformatf("words still due %s: cmd %0d dout %0d stat %0d din %0d", where, expect_cmd.size(),
+                     expect_dout.size(), expect_stat.size(), expect_din.size()));
+    end
+    if (dout_flush_ack | din_closed) begin
+      fail($sformatf("flush acknowledge or close pulse %s", where));
+    end
+  endtask
+
+  // One trial: a word starts crossing, and both sides' reset falls offset edges of
+  // one clock later. They take it at once and release through two stages of their
+  // own clock, as rst_ctl gives a port group its reset. The core units and the host
+  // drop what they held. The same kind of transfer waits at the port for the first
+  // cycle after the reset.
+  task automatic reset_trial(input int kind, input bit on_core, input int offset);
+    string where;
+    int usb_length;
+    int core_length;
+    int opened;
+    int first;
+    where = $sformatf("after a reset %0d %s edges into a %s word", offset, on_core ? string'("core") : string'("usb"),
+                      kind_name(kind));
+    sweep_trials++;
+
+    if (starts_on_usb(kind)) @(posedge usb_clk);
+    else @(posedge core_clk);
+    #0.5;
+    start_transfer(kind);
+    for (int edge_count = 0; edge_count < offset; edge_count++) begin
+      if (on_core) @(posedge core_clk);
+      else @(posedge usb_clk);
+    end
+    #1.1;
+
+    in_reset = 1'b1;
+    usb_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    stat_valid = 1'b0;
+    din_valid = 1'b0;
+    dout_flush_req = 1'b0;
+    flush_phase = 0;
+    clear_model();
+    repeat ($urandom_range(4, 24)) @(posedge usb_clk);
+
+    // Work for the first cycle after the reset
+    if (starts_on_usb(kind)) start_transfer(kind);
+    #($urandom_range(0, 9999) / 1000.0);
+    fork
+      begin
+        @(posedge usb_clk);
+        @(posedge usb_clk);
+        #0.2 usb_rst_n = 1'b1;
+      end
+      begin
+        @(posedge core_clk);
+        @(posedge core_clk);
+        #0.2 core_rst_n = 1'b1;
+        #0.3;
+        if (!starts_on_usb(kind)) start_transfer(kind);
+      end
+    join
+    in_reset = 1'b0;
+
+    // The first access goes out as in any cycle: a read strobe two edges after the
+    // FIFO shows room, a write once the word has reached the port's buffer
+    if (kind == KIND_CMD || kind == KIND_DOUT) begin
+      opened = -1;
+      first = -1;
+      for (int edge_count = 0; edge_count < 60 && first < 0; edge_count++) begin
+        @(posedge usb_clk);
+        if (opened < 0 && (kind == KIND_CMD ? dut.u_cmd_fifo.wready : dut.u_dout_fifo.wready)) opened = edge_count;
+        if (!usb_rd_n && usb_addr == (kind == KIND_CMD ? 2'd0 : 2'd3)) first = edge_count;
+      end
+      checks++;
+      if (opened < 0 || first < 0 || first - opened > 2) begin
+        fail($sformatf("first read %0d edges after the FIFO opened (opened at %0d) %s", first - opened, opened, where));
+      end else if (first - opened > first_access_worst) begin
+        first_access_worst = first - opened;
+      end
+    end
+    finish_transfer(kind, where, usb_length, core_length);
+    repeat (6) @(posedge usb_clk);
+    check_idle(where);
+  endtask
+
+  // Every cycle of the transfer, counted in each side's clock
+  task automatic reset_sweep(input int kind);
+    int usb_length;
+    int core_length;
+    repeat (4) @(posedge usb_clk);
+    if (starts_on_usb(kind)) @(posedge usb_clk);
+    else @(posedge core_clk);
+    #0.5;
+    start_transfer(kind);
+    finish_transfer(kind, "before the sweep", usb_length, core_length);
+    repeat (6) @(posedge usb_clk);
+    check_idle($sformatf("after a %s word", kind_name(kind)));
+    $display("usb_cdc_tb: %s word crosses in %0d usb and %0d core edges", kind_name(kind), usb_length, core_length);
+    for (int offset = 0; offset <= usb_length + 1; offset++) reset_trial(kind, 1'b0, offset);
+    for (int offset = 0; offset <= core_length + 1; offset++) reset_trial(kind, 1'b1, offset);
+  endtask
+
   initial begin
     for (int index = 0; index < 2; index++) begin
       host_out_percent[index] = 0;
@@ -742,6 +1010,28 @@ module usb_cdc_tb;
       drain_all();
       settle(50);
     end
+
+    // Resets in every cycle of one word's crossing, each pipe and both handshakes.
+    // The traffic before left a half word in the packer, so the sweep starts from a reset.
+    start_reset(1);
+    end_reset(1);
+    for (int index = 0; index < 2; index++) begin
+      host_out_percent[index] = 0;
+      host_in_percent[index] = 100;
+      in_capacity[index] = 64;
+      out_source[index] = 0;
+    end
+    cmd_ready_percent = 100;
+    dout_ready_percent = 100;
+    stat_percent = 0;
+    din_percent = 0;
+    traffic_on = 1'b1;
+    resets_together = 1'b1;
+    for (int kind = KIND_CMD; kind <= KIND_CLOSE; kind++) reset_sweep(kind);
+    resets_together = 1'b0;
+    traffic_on = 1'b0;
+    $display("FIGURE reset_sweep_trials %0d", sweep_trials);
+    $display("FIGURE first_read_after_open_edges %0d", first_access_worst);
 
     $display("usb_cdc_tb: %0d data-in pushes, %0d data-out pops, %0d closes, %0d flushes",
              pushes_din, pops_dout, closes_total, flushes_seen);
