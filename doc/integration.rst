@@ -234,9 +234,12 @@ them.
      - The pad list of section Pads, written from the routed layout
      -
 
-The IR drop and EM reports at 1.25 times the workload's power come from the
-sign-off run and ``make check-ir`` and ``make check-em``, not from
-``make handoff``.
+The IR drop and EM reports at 1.25 times the workload's power, with a map of
+each rail's drop, are written into ``build/handoff/power`` by
+``make power-reports``. They scale the grid solution of a sign-off run
+(``build/signoff/brg`` after ``make signoff``), so they are not part of
+``make handoff``, which needs no sign-off run. Their figures and the maps are
+in the run record IR and EM at 1.25 times the workload's power.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
