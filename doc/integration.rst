@@ -349,8 +349,16 @@ bonding.
 Open items
 ----------
 
-Every view above is built and has been through a whole sign-off run, whose
-verdict was SIGNOFF OPEN. The design is not signed off: the data pads carry
-10.29 pF, the 10 pF board load and the pad's own input, against delay tables
-that end at 10 pF, and no bidirectional pad of the PDK has longer tables. The
+The views above are built from the layout that the last whole ``make signoff`` checked (commit
+``b8cad7d``, layout of ``b12f4f8``). Its sign-off verdict was SIGNOFF OPEN, and the target failed
+on the project's trunk-width check. The design is not signed off, and release 1.0 has not been
+cut, for these reasons:
+
+- The data pads carry 10.29 pF, the 10 pF board load and the 16 mA pad's own input, against delay
+  tables that end at 10 pF. No bidirectional pad of the PDK has longer tables, and the 16 mA pad is
+  the one with the smallest load that meets the 5.0 ns output budget.
+- Six 0.2 um pieces, where the router joins wide wires of the core clock tree's shared levels or
+  reaches a pin, break the rule that the trunk is at least twice minimum width.
+
+The release check, ``signoff run --release``, fails while either stands and has not been run. The
 state of each check is kept in the repository's run records.

@@ -1,7 +1,8 @@
 IR drop and EM at 1.25 times the workload's power
 =================================================
 
-This run made the hand-off's IR and EM reports from the current routed layout
+This run made the hand-off's IR and EM reports first from the layout of the baseline rebuild (flow
+of ``691d3db``)
 (``build/brg/final.def`` and ``final.odb``). Sign-off ran with only its power and ir checks
 (``build/signoff/irem_base``, SIGNOFF PARTIAL, both checks passed). It runs the testbench's
 workload on the final netlist at the typical corner (1.2 V), and solves each core rail
@@ -171,3 +172,23 @@ Estimates and what was not checked
   nearest pad of its rail.
 
 Nothing failed in this run.
+
+On the signed-off layout
+------------------------
+
+The whole ``make signoff`` of ``b8cad7d`` (layout of ``b12f4f8``, the current one) ran both checks
+on its own sign-off run, with every bad-input case rejected first. The drop maps in ``runs/`` are
+from this run. The workload drew 150.8 mW, and each rail carries 54.98 mA at 1.25 times that power.
+
+==========================  =======================================  ==================================
+Figure at 1.25 times power  VDD                                      VSS
+==========================  =======================================  ==================================
+Static drop                 0.345 %, 4.14 mV at                      0.321 %, 3.86 mV at ``_076323_``
+                            ``clkbuf_leaf_256_clock_tap_north``      (1403.01, 1995.99)
+                            (1291.66, 1727.95)
+Worst grid wire             39.6 % (Metal1)                          26.6 % (Metal1)
+Worst via                   5.1 % (TopVia2)                          5.8 % (TopVia2)
+Worst pad connection        12.1 % (east pad, Metal4)                7.3 % (east pad, Metal4)
+==========================  =======================================  ==================================
+
+EM percentages are of 60% of the LEF's DC limit, and the IR limit is 2%. Both pass.

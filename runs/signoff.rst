@@ -460,3 +460,116 @@ Project checks on this layout (``make checks`` with ``SIGNOFF_RUN`` at this run'
        ``u_offset`` is reported
 
 Each check first rejected its bad inputs in the same run.
+
+Whole make signoff on the current layout (``b8cad7d``)
+------------------------------------------------------
+
+``make signoff BRG_THREADS=8 SIGNOFF_ARGS=--record`` ran in a clean clone of ``b8cad7d`` with an
+empty ``build/`` and the lock beside it. It rebuilt the flow from synthesis to the filled GDS with
+the ECO (layout of ``b12f4f8``, 8 minutes), ran ``signoff run signoff/brg.toml --record`` (2 hours
+12 minutes, about 1 hour 52 of it in DRC's single-threaded extra rules), then
+the project's checks. The verdict was SIGNOFF OPEN: 28 checks passed, and the only failing items
+are the data pads' capacitance, which ``signoff/pending`` lists. ``runs/signoff.csv`` is this
+run's. The target then failed on ``check-clock``, whose trunk-width part found six narrow pieces
+(listed below); every other project check passed. The design is therefore not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, design, size, structure, bench (16 of 16), placement, crossings (10 of 10), antenna,
+       equiv (6 of 6), coverage, grid, rtl (6 of 6), parasitics, slack (63 of 63), corners, macros,
+       clocks, exceptions, constrained, sdc (34 of 34), routing, power, ir, lvs (28 of 28),
+       gatesim (22 of 22), mutants (28 of 30, control 17 of 20), drc (3 of 3), goals (3 of 3)
+   * - Open (listed)
+     - electrical, 9 capacitance items (the 16 data pads in each mode and corner)
+   * - Not applicable
+     - frozen, rebuilt, levels, faults, record (figures written, not compared)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``93474bd``
+     - This run (``b8cad7d``)
+   * - Setup slack, worst mode and corner (ns)
+     - +0.469
+     - +0.608 (shift, slow: ``rst_n_i`` into ``sas_port`` within its bound); func +0.899
+   * - Hold slack, worst mode and corner (ns)
+     - +0.028
+     - +0.060 (fast)
+   * - Power (mW)
+     - 151.5
+     - 150.8
+   * - Wire length (m)
+     - 4.31
+     - 4.16
+   * - Synthesized cells (sign-off's count)
+     - 49,480
+     - 49,473
+   * - Placed cells, cell area (mm2)
+     - 68,544 (with pads), 1.189
+     - 67,363 (sign-off's count), 1.178
+   * - Die area (um2), limit 8,341,000
+     - 8,340,544
+     - 8,340,544
+
+No pin is delayed by hand any more, and no hold miss appeared on this clean rebuild (the record
+Flow and sign-off timing). The mutant survivors are the five of the table above.
+
+Project checks of the same target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan targets
+     - pass: utilization 54.4%, 89 pads at their listed places, 11 macros, 10,132 scan
+       registers in 8 chains; every planted fault found
+   * - Scan shift, routed netlist
+     - pass: 8 chains, 1,404 cycles; three bad chain files and a broken link rejected
+   * - Four-state reset, RTL and routed netlist
+     - pass: 9 control outputs known from 1 us to 10 us
+   * - Core clock insertion, slow corner, extracted
+     - pass: 2.397 ns worst, 1.943 ns best, limit 3.5 ns
+   * - Trunk width
+     - **fail**: 6 of 3,777 segments are 0.2 um pieces (0.2 to 0.75 um long) where the router
+       joins two wide Metal5 wires of ``clock_tap_north``, ``clknet_0_clock_tap_north`` and
+       ``clknet_6_6_0_clock_tap_north``, or reaches a pin on Metal2 (``clknet_7_9__f_clock_tap_north``
+       near ``u_sense``); 1,084 pin tapers and one piece inside a wide wire are not counted
+   * - EM at 1.25 times the workload's power
+     - pass: worst 39.6% of the derated limit (VDD, Metal1), vias under 6%, pads under 13%
+   * - IR drop at 1.25 times the workload's power
+     - pass: VDD 0.345%, VSS 0.321%, limit 2%
+   * - MBIST, routed netlist
+     - pass: done between core cycles 5,100 and 5,200, no SRAM failed; the stuck bit in
+       ``u_offset`` is reported
+
+The trunk pieces are new with the flow of ``b12f4f8``: it moved every staging bank and
+``u_sense`` up the tree, so more nets are shared levels, which the flow routes wide, and the router
+joins some of them with a minimum-width patch. They stand in ``signoff/pending`` as
+``trunk_width`` until the router is kept off those joins, as the island clearance did for the
+earlier 47 segments.
+
+Bench of the final commit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench changed after ``b8cad7d`` (the reset cases and the exact model of ``d9dd96d``), while the
+layout did not: in a clean clone of ``2d28f3d`` with the build of the run above copied in,
+``make route`` found every stage's inputs unchanged. ``signoff run --only
+bench,coverage,mutants,gatesim`` then passed all four: bench 16 of 16, coverage (lines 97.4%,
+branches 96.5%), gatesim 22 of 22 on both netlists, mutants 28 of 30 and 17 of 20 in control
+logic, with the same five survivors. Its figures differ from ``runs/signoff.csv`` by under 2%:
+read 193.8 MB/s, write 192.7 MB/s, workload 175.0 MB/s, Write Ready 6 cycles. The bench's
+simulated time fell 3.2% (9,381 to 9,079 us), and sign-off timed the RTL runs at 74 s in this run
+against 91 s in the whole run, on a machine shared with other jobs, so the 40 s note is not
+settled.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/brg.toml --release`` has not been run. It fails while any row of
+``signoff/pending`` stands, and the data pads' row stands.
