@@ -71,7 +71,7 @@ Closed:
 Weaknesses that are known and listed in the run records: the tree stage plans each bank's
 clock about 0.35 ns earlier than the routed wires give it, so the banks still come 0.13 ns after
 their read flops; the bench's RTL runs took 74 to 91 s in
-sign-off on a shared machine, against a 40 s note; the record probe runs once near the end of
+sign-off (87 s in the CI run of `748a2bd`), against a 40 s note; the record probe runs once near the end of
 three runs; the bench holds `test_mode_i` high for its first 0.2 ns so that a random start state
 meets an asynchronous reset; and the north and south supply pads feed the core grid only through
 the pad ring.
