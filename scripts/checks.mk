@@ -129,8 +129,10 @@ power-reports: check-em check-ir
 
 # Core clock insertion and trunk width
 # The bad inputs are a copy of the layout in which the trunk net with the most wide segments is drawn
-# at the default width, and a test tree with one narrow piece that runs past the end of a wide wire.
-# A narrow piece wholly inside the wide wire must pass and be named as such.
+# at the default width, a test tree with one narrow piece that runs past the end of a wide wire, and
+# one whose narrow patch runs past both the wide wire and the landing of a via on it. A narrow piece
+# wholly inside the wide wire, and one inside the wide wire and that via's landing, must pass and be
+# named as such.
 clock_case = CLOCK_NAME=case_clk CLOCK_PORT=clk CLOCK_SDC=tests/cases/clock_check/tree.sdc
 narrowed_net = awk '/^trunk: .* width / && !/pin taper/ { count[$$2]++ } END { for (net in count) if (count[net] > most) { most = count[net]; name = net }; print name }'
 
@@ -145,6 +147,12 @@ check-clock: | $(CHECKS_BUILD)/clock
 	@grep -q 'inside a wide segment' $(CHECKS_BUILD)/clock/case_within.log
 	@sed 's/^\( *\)NEW Metal3 ( 13000 20000 ) ( 43200 \* )$$/&\n\1NEW Metal3 TAPER ( 43200 20000 ) ( 46000 * )/' tests/cases/clock_check/tree.def > $(CHECKS_BUILD)/clock/case_overhang.def
 	@$(call reject,$(clock_case) CLOCK_LAYOUT=$(CHECKS_BUILD)/clock/case_overhang.def $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/case_overhang.log,CLOCK CHECK FAIL,VIOLATION trunk: trunk Metal3)
+	@sed 's/^\( *\)NEW Metal3 ( 13000 20000 ) ( 43200 \* )$$/&\n\1NEW Metal3 ( 43300 20000 ) Via2_YX\n\1NEW Metal3 TAPER ( 43300 20000 ) ( 43345 * )/' tests/cases/clock_check/tree.def > $(CHECKS_BUILD)/clock/case_landing.def
+	@grep -q '43345' $(CHECKS_BUILD)/clock/case_landing.def
+	@$(call accept,$(clock_case) CLOCK_LAYOUT=$(CHECKS_BUILD)/clock/case_landing.def $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/case_landing.log,CLOCK CHECK PASS)
+	@grep -q 'inside wide metal and via landings' $(CHECKS_BUILD)/clock/case_landing.log
+	@sed 's/ 43345 / 43400 /' $(CHECKS_BUILD)/clock/case_landing.def > $(CHECKS_BUILD)/clock/case_past_landing.def
+	@$(call reject,$(clock_case) CLOCK_LAYOUT=$(CHECKS_BUILD)/clock/case_past_landing.def $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/case_past_landing.log,CLOCK CHECK FAIL,VIOLATION trunk: trunk Metal3)
 	@$(call accept,CLOCK_LAYOUT=$(CHECK_LAYOUT) CLOCK_SPEF=$(wildcard $(CHECK_SPEF)) $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/clock.rpt,CLOCK CHECK PASS)
 	@grep -E '^(clock check|insertion|trunk: [0-9])' $(CHECKS_BUILD)/clock/clock.rpt
 	@net=$$($(narrowed_net) $(CHECKS_BUILD)/clock/clock.rpt); \

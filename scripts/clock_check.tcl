@@ -170,9 +170,10 @@ if {$port eq "NULL"} {
 # Widths of the routed segments, each against twice its layer's minimum width
 # The router narrows a wide net to the layer's default width where it enters a cell pin, which is
 # itself that narrow. A segment of such a taper that overlaps the cell is listed but not counted.
-# The router also writes a narrow piece a few nanometres long where a wide wire meets a via; a
-# narrow segment that lies wholly inside a wide segment of the same net on the same layer adds no
-# narrow metal, and is listed but not counted either.
+# The router also writes narrow patches where a wide wire meets a via or turns a corner. A narrow
+# segment that lies wholly inside the net's wide metal on the same layer, which is its wide segments
+# and the landings of the vias on its wide paths, adds no narrow metal, and is listed but not
+# counted either. Whether one wide segment holds it alone is named in the listing.
 set segments 0
 set tapers 0
 set covered 0
@@ -182,6 +183,66 @@ proc inside {box other} {
     lassign $box x0 y0 x1 y1
     lassign $other u0 v0 u1 v1
     expr {$u0 <= $x0 && $x1 <= $u1 && $v0 <= $y0 && $y1 <= $v1}
+}
+
+# Whether a box lies wholly inside the union of other boxes: the box is cut at every edge of the
+# others that crosses it, and each piece's centre must lie in one of them.
+proc covered {box others} {
+    lassign $box x0 y0 x1 y1
+    set near {}
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach other $others {
+        lassign $other u0 v0 u1 v1
+        if {$u1 <= $x0 || $x1 <= $u0 || $v1 <= $y0 || $y1 <= $v0} continue
+        lappend near $other
+        foreach u [list $u0 $u1] { if {$x0 < $u && $u < $x1} { lappend xs $u } }
+        foreach v [list $v0 $v1] { if {$y0 < $v && $v < $y1} { lappend ys $v } }
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+        set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+        for {set j 1} {$j < [llength $ys]} {incr j} {
+            set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+            set found 0
+            foreach other $near {
+                lassign $other u0 v0 u1 v1
+                if {$u0 <= $x && $x <= $u1 && $v0 <= $y && $y <= $v1} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Boxes of a via on each metal layer, placed: the shape's box is the union of the via's own boxes
+proc via_landings {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getVia]
+    }
+    if {$via eq "NULL"} {
+        return {}
+    }
+    set parts {}
+    foreach part [$via getBoxes] {
+        lappend parts [list [[$part getTechLayer] getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+    }
+    set dx [expr {[$box xMin] - [tcl::mathfunc::min {*}[lmap part $parts { lindex $part 1 }]]}]
+    set dy [expr {[$box yMin] - [tcl::mathfunc::min {*}[lmap part $parts { lindex $part 2 }]]}]
+    set landings {}
+    foreach part $parts {
+        lassign $part layer u0 v0 u1 v1
+        if {[[[ord::get_db_tech] findLayer $layer] getType] ne "ROUTING"} continue
+        lappend landings $layer [list [expr {$u0 + $dx}] [expr {$v0 + $dy}] [expr {$u1 + $dx}] [expr {$v1 + $dy}]]
+    }
+    return $landings
 }
 foreach net $trunk {
     set name [$net getName]
@@ -199,13 +260,21 @@ foreach net $trunk {
     # The net's segments first: box, layer, whether the path is a taper, and the wide ones by layer
     set items {}
     set wide {}
+    set metal {}
     set walker [odb::dbWirePathItr]
     $walker begin $wire
     while {[$walker getNextPath $path]} {
         set tapered [expr {[$net getNonDefaultRule] ne "NULL" && [$path cget -rule] eq "NULL"}]
         while {[$walker getNextShape $shape]} {
             set box [$shape cget -shape]
-            if {[$box isVia]} continue
+            if {[$box isVia]} {
+                if {!$tapered && [$net getNonDefaultRule] ne "NULL"} {
+                    foreach {layer landing} [via_landings $box] {
+                        dict lappend metal $layer $landing
+                    }
+                }
+                continue
+            }
             set layer [$shape cget -layer]
             set width [expr {min([$box getDX], [$box getDY])}]
             set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -213,6 +282,7 @@ foreach net $trunk {
             lappend items [list $box $layer $tapered $width $need]
             if {$width >= $need} {
                 dict lappend wide [$layer getName] $box
+                dict lappend metal [$layer getName] $box
             }
         }
     }
@@ -230,12 +300,18 @@ foreach net $trunk {
                     break
                 }
             }
+            if {!$within && [covered $box [dict get $metal [$layer getName]]]} {
+                set within 2
+            }
         }
         if {$width < $need && $tapered && [touches_cell $box $cells]} {
             puts "trunk: $text, pin taper"
             incr tapers
-        } elseif {$width < $need && $within} {
+        } elseif {$width < $need && $within == 1} {
             puts "trunk: $text, inside a wide segment"
+            incr covered
+        } elseif {$width < $need && $within == 2} {
+            puts "trunk: $text, inside wide metal and via landings"
             incr covered
         } elseif {$width < $need} {
             fault "trunk: $text"
@@ -244,7 +320,7 @@ foreach net $trunk {
         }
     }
 }
-puts "trunk: [llength $trunk] nets, $segments segments, $tapers of them pin tapers, $covered inside wide segments"
+puts "trunk: [llength $trunk] nets, $segments segments, $tapers of them pin tapers, $covered inside wide metal"
 if {!$segments} {
     fault "trunk: no routed segment found from $clock_port"
 }
