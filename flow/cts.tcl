@@ -207,8 +207,11 @@ proc bank_advance {inst} {
 }
 
 # Banks ahead of their read flops
-# A bank whose clock comes after its read flops moves one level up its tree, onto the net that
-# feeds its driver, which puts it about a buffer's delay ahead. The trunk nets are left alone.
+# A bank whose clock comes too late against its read flops gets a buffer of its own on the net two
+# levels up its tree, which puts it about a buffer's delay ahead. Its pins never hang on the net one
+# level up themselves: that net drives their old driver, so it is a shared level, routed wide, and
+# the router tapers a wide net down to a macro's clock pin outside the macro, which leaves narrow
+# trunk metal. The trunk nets are left alone.
 lassign $bank_advance_limit least most
 set trunk_nets [list $pad_net [$block findNet clock_root] [$block findNet clock_spine]]
 foreach inst [$block getInsts] {
@@ -220,33 +223,25 @@ foreach inst [$block getInsts] {
     set input [lindex [lmap pin [[$driver getInst] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
     set upper [$input getNet]
     if {$upper in $trunk_nets} continue
-    set loads [llength [lmap term [$upper getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
-    if {$loads + [llength $clocks] <= $leaf_fanout} {
-        foreach term $clocks {
-            $term disconnect
-            $term connect $upper
-        }
-    } else {
-        # Over the fanout limit, the bank's pins get a buffer of their own on the net one level
-        # higher still, which puts them as far ahead. A buffer behind the full net, as a later
-        # repair of the fanout would add, would clock the bank after its read flops again.
-        set upper_driver [net_driver $upper]
-        set above [lindex [lmap pin [[$upper_driver getInst] getITerms] { expr {[$pin isInputSignal] ? [$pin getNet] : [continue]} }] 0]
-        set above_loads [llength [lmap term [$above getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
-        if {$above in $trunk_nets || $above_loads >= $leaf_fanout} continue
-        set x 0
-        set y 0
-        foreach term $clocks {
-            lassign [$term getAvgXY] found term_x term_y
-            incr x $term_x
-            incr y $term_y
-            $term disconnect
-            $term connect $above
-        }
-        set count [llength $clocks]
-        insert_buffer -buffer_cell $bank_buffer -load_pins [lmap term $clocks { sta_pin $term }] \
-            -location [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]] -buffer_name bank_clock -net_name bank_clock
+    set upper_driver [net_driver $upper]
+    set above [lindex [lmap pin [[$upper_driver getInst] getITerms] { expr {[$pin isInputSignal] ? [$pin getNet] : [continue]} }] 0]
+    set above_loads [llength [lmap term [$above getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
+    if {$above in $trunk_nets || $above_loads >= $leaf_fanout} {
+        puts [format "clock trunk: %s stays on %s, %.3f ns ahead of its read flops: the net two levels up is %s" [$inst getName] [[[lindex $clocks 0] getNet] getName] $advance [expr {$above in $trunk_nets ? "a trunk net" : "full"}]]
+        continue
     }
+    set x 0
+    set y 0
+    foreach term $clocks {
+        lassign [$term getAvgXY] found term_x term_y
+        incr x $term_x
+        incr y $term_y
+        $term disconnect
+        $term connect $above
+    }
+    set count [llength $clocks]
+    insert_buffer -buffer_cell $bank_buffer -load_pins [lmap term $clocks { sta_pin $term }] \
+        -location [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]] -buffer_name bank_clock -net_name bank_clock
     estimate_parasitics -placement
     puts [format "clock trunk: %s moved onto %s, %.3f ns ahead of its read flops, was %.3f ns" [$inst getName] [[[lindex $clocks 0] getNet] getName] [lindex [bank_advance $inst] 1] $advance]
 }

@@ -12,8 +12,9 @@
 #
 # The SRAMs' clock pins are sinks of their tap's tree like the flops around them. A 2P read leaves
 # about 1.1 ns for the DOUT wire and the capture flop's setup, and the bank may be clocked up to
-# 0.3 ns before its capture flops, which only adds to that margin. A bank whose clock comes after
-# its read flops moves one level up its tree. The stage reports both arrivals.
+# 0.3 ns before its capture flops, which only adds to that margin. A bank whose clock comes too
+# late against its read flops gets a buffer of its own two levels up its tree, so that no SRAM
+# clock pin hangs on a shared level. The stage reports both arrivals.
 #
 # usb_clk and sas_clk get plain trees from their pads. Each forwarded clock pad is then moved from
 # the pad net onto the tree net whose arrival at the pad comes nearest the mean arrival at the port
@@ -38,7 +39,7 @@ set core_insertion_limit 3.5
 # read flops where the estimate had it 0.02 ns ahead, so a bank must lead by 0.15 ns here.
 set bank_advance_limit {0.15 0.3}
 
-# Buffer of a bank's own clock pins, where the net one level up has no room for them
+# Buffer of a moved bank's own clock pins
 set bank_buffer sg13g2_buf_8
 
 # Margins of the repairs behind the tree (ns). Hold into the SRAMs needs some slack in hand, since
