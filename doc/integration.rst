@@ -291,8 +291,8 @@ waived hold check of the data pads' enable and the 8 ns bound on
 
 The setup and hold checks at the model's inputs include the chip's own 5%
 OCV, while its delay arcs do not, so the level above derates the arcs as it
-derates any cell. We compared the slow model with flat timing of the netlist in
-OpenSTA once, by hand, with the 5% derates at the level above, without driving
+derates any cell. On the layout of ``b12f4f8`` we compared the slow model with flat timing of the netlist in
+OpenSTA once, outside make, with the 5% derates at the level above, without driving
 cells or input transitions on either side, and with 7 pF on the two outputs of
 the table. The slacks at
 ``usb_dq_io[3]`` and ``sas_rx_d_i[5]`` agreed within 1 ps. Outputs timed
@@ -336,7 +336,7 @@ The SPEF files leave out the 75 port nets. Their pad pins abut the bond pads
 and have no wires, and the router's extraction lumps each bond pad's metal
 (about 1.6 pF) on its port net, which sign-off's extraction does not count. The
 extraction is the router's, not the one that sign-off runs. On the layout of
-the last sign-off run both held the same 68,461 nets, and the router's had 3.2%
+``b12f4f8`` both held the same 68,461 nets, and the router's had 3.2%
 more capacitance in total, with the median net 3.0% higher, 5% of the nets
 more than 2% lower and 5% more than 10% higher. Resistance agreed within 0.5%.
 
@@ -349,16 +349,14 @@ bonding.
 Open items
 ----------
 
-The views above are built from the layout that the last whole ``make signoff`` checked (commit
-``b8cad7d``, layout of ``b12f4f8``). Its sign-off verdict was SIGNOFF OPEN, and the target failed
-on the project's trunk-width check. The design is not signed off, and release 1.0 has not been
-cut, for these reasons:
+The views above are built from the layout of release 1.0 (commit ``df19ffa``), which the whole
+``make signoff`` of that commit checked from a clean clone. Its sign-off verdict was SIGNOFF
+OPEN, and every project check passed. The design is not signed off, for one reason:
 
 - The data pads carry 10.29 pF, the 10 pF board load and the 16 mA pad's own input, against delay
   tables that end at 10 pF. No bidirectional pad of the PDK has longer tables, and the 16 mA pad is
   the one with the smallest load that meets the 5.0 ns output budget.
-- Six 0.2 um pieces, where the router joins wide wires of the core clock tree's shared levels or
-  reaches a pin, break the rule that the trunk is at least twice minimum width.
 
-The release check, ``signoff run --release``, fails while either stands and has not been run. The
-state of each check is kept in the repository's run records.
+The release check, ``signoff run --release``, fails while that row stands. Its run on the build of
+the release commit had not ended when this was written; the run records give its state.
+The state of each check is kept in the repository's run records.

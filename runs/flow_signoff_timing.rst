@@ -94,3 +94,19 @@ Slack items passed      60 of 63        63 of 63         63 of 63        63 of 6
 
 Not run here: the typical corner was not compared, and the shift and bist modes were compared only
 through sign-off's totals.
+
+Release layout
+--------------
+
+Layout of ``df19ffa`` (release 1.0), on the sign-off run of its whole ``make signoff``
+(``make report-timing-compare``):
+
+=========================  ==============  ===================  =====================
+Endpoints                  Sign-off worst  Flow minus sign-off  Range
+=========================  ==============  ===================  =====================
+40 worst hold, func fast   +0.072 ns       +0.005 ns mean       -0.006 to +0.012 ns
+40 worst setup, func slow  +0.885 ns       -0.006 ns mean       -0.025 to +0.007 ns
+=========================  ==============  ===================  =====================
+
+The worst hold of all, +0.062 ns, is the ``usb_dq_io[14]`` output against its forwarded clock,
+which these register endpoints leave out.

@@ -51,6 +51,7 @@ to stand out from its neighbours in the map. From ``ir.rpt``::
 The maps show the worst drop in each 10 um tile, over the 242,292 VDD and 242,281 VSS pins of
 sign-off's solution. Tiles without a pin, such as the SRAMs and the keep-out in the southeast
 corner, stay white. The black squares are the rail's bond pads and the cross is the worst node.
+The maps below are the release layout's, from the section On the release layout.
 
 .. image:: ir_em_vdd.png
    :width: 48%
@@ -173,12 +174,14 @@ Estimates and what was not checked
 
 Nothing failed in this run.
 
-On the signed-off layout
-------------------------
+On the release layout
+---------------------
 
-The whole ``make signoff`` of ``b8cad7d`` (layout of ``b12f4f8``, the current one) ran both checks
-on its own sign-off run, with every bad-input case rejected first. The drop maps in ``runs/`` are
-from this run. The workload drew 150.8 mW, and each rail carries 54.98 mA at 1.25 times that power.
+The whole ``make signoff`` of ``df19ffa`` (release 1.0) ran both checks on its own sign-off run,
+with every bad-input case rejected first. The drop maps in ``runs/`` are from this run. The
+workload drew 150.9 mW, and each rail carries 54.99 mA at 1.25 times that power. The figures
+equal those of the whole run of ``b8cad7d`` to the digits shown, but for the worst VSS grid wire
+(26.6 % there).
 
 ==========================  =======================================  ==================================
 Figure at 1.25 times power  VDD                                      VSS
@@ -186,7 +189,7 @@ Figure at 1.25 times power  VDD                                      VSS
 Static drop                 0.345 %, 4.14 mV at                      0.321 %, 3.86 mV at ``_076323_``
                             ``clkbuf_leaf_256_clock_tap_north``      (1403.01, 1995.99)
                             (1291.66, 1727.95)
-Worst grid wire             39.6 % (Metal1)                          26.6 % (Metal1)
+Worst grid wire             39.6 % (Metal1)                          26.5 % (Metal1)
 Worst via                   5.1 % (TopVia2)                          5.8 % (TopVia2)
 Worst pad connection        12.1 % (east pad, Metal4)                7.3 % (east pad, Metal4)
 ==========================  =======================================  ==================================

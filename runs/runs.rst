@@ -188,3 +188,14 @@ history that was not kept (shown in italics). Their changes were committed again
      - 10 tracks at global route, cleared by detailed route
      - 0
      - 67,662 standard cells without fill, 1.178 mm2 cell area
+   * - ``routed_bank_own_buffer``
+     - ``df19ffa`` (release 1.0)
+     - every moved bank gets a buffer of its own, so ``u_sense`` leaves the shared level; fill, GDS;
+       whole ``make signoff``
+     - +0.633 (sign-off, shift); func +0.885
+     - 0
+     - +0.062 (sign-off, fast)
+     - 12 tracks at global route, cleared by detailed route
+     - 0
+     - 67,297 placed cells (sign-off's count), 1.178 mm2 cell area; trunk check: 0 of 3,809
+       segments narrow, 7 router patches inside wide metal

@@ -461,8 +461,8 @@ Project checks on this layout (``make checks`` with ``SIGNOFF_RUN`` at this run'
 
 Each check first rejected its bad inputs in the same run.
 
-Whole make signoff on the current layout (``b8cad7d``)
-------------------------------------------------------
+Whole make signoff of ``b8cad7d``
+---------------------------------
 
 ``make signoff BRG_THREADS=8 SIGNOFF_ARGS=--record`` ran in a clean clone of ``b8cad7d`` with an
 empty ``build/`` and the lock beside it. It rebuilt the flow from synthesis to the filled GDS with
@@ -568,8 +568,121 @@ simulated time fell 3.2% (9,381 to 9,079 us), and sign-off timed the RTL runs at
 against 91 s in the whole run, on a machine shared with other jobs, so the 40 s note is not
 settled.
 
+Release 1.0: whole make signoff of ``df19ffa``
+----------------------------------------------
+
+Two changes followed the run above. The trunk check now counts a narrow router patch as covered
+when it lies wholly inside the net's wide metal on its layer, which is its wide segments and the
+landings of the vias on its wide paths: four of the six pieces were 0.35 um Metal5 patches at a
+Metal4 jog, each 0.05 um past its wide wire but only over the via beneath. Two new test trees
+show a patch over a via landing passing and the same patch past the landing failing. The other
+two pieces were the router's taper down to ``u_sense``'s clock pin, 0.6 um outside the macro,
+because the tree stage had moved ``u_sense`` straight onto a shared level, which is routed wide.
+The tree stage now gives every moved bank a buffer of its own two levels up, as it already did
+for the eight staging banks, so that no SRAM clock pin hangs on a shared level.
+
+``make signoff SIGNOFF_ARGS=--record`` then ran in a clean clone of ``df19ffa`` with an empty
+``build/`` and the lock beside it: the flow from synthesis to the filled GDS with the ECO (about
+10 minutes), ``signoff run signoff/brg.toml --record`` (2 hours 25 minutes, 2 hours 23 of them in
+the DRC check), and the project's checks. It took 2 hours 36 minutes and ended with
+``make signoff: the sign-off command and every project check passed``. The sign-off verdict was
+SIGNOFF OPEN: 28 checks passed, and the only failing items are the data pads' capacitance, which
+``signoff/pending`` lists. ``runs/signoff.csv`` is this run's. The routed layout equals, file for
+file, the one that ``make route`` built in the working tree at the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, design, size, structure, placement, bench (16 of 16), antenna, crossings (10 of 10),
+       equiv (6 of 6), grid, parasitics, slack (63 of 63), corners, rtl (6 of 6), coverage,
+       clocks, exceptions, constrained, sdc (34 of 34), routing, macros, power, ir,
+       gatesim (22 of 22), lvs (28 of 28), mutants (28 of 30, control 17 of 20), drc (3 of 3),
+       goals (3 of 3)
+   * - Open (listed)
+     - electrical, 9 capacitance items (the 16 data pads in each mode and corner)
+   * - Not applicable
+     - rebuilt, frozen, levels, faults, record (figures written, not compared)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``b8cad7d``
+     - This run (``df19ffa``)
+   * - Setup slack, worst mode and corner (ns)
+     - +0.608 (shift); func +0.899
+     - +0.633 (shift, slow: ``rst_n_i`` into ``sas_port`` within its bound); func +0.885
+   * - Hold slack, worst mode and corner (ns)
+     - +0.060 (fast)
+     - +0.062 (fast, ``usb_dq_io[14]`` output)
+   * - Power (mW)
+     - 150.8
+     - 150.9
+   * - Wire length (m)
+     - 4.16
+     - 4.16
+   * - Synthesized cells (sign-off's count)
+     - 49,473
+     - 49,473
+   * - Placed cells (sign-off's count), cell area (mm2)
+     - 67,363, 1.178
+     - 67,297, 1.178
+   * - Die area (um2), limit 8,341,000
+     - 8,340,544
+     - 8,340,544
+   * - Bench: read, write, workload (MB/s); Write Ready (cycles)
+     - 193.9, 193.6, 177.6; 6
+     - 193.8, 192.7, 175.0; 6
+   * - Coverage: lines, branches
+     - 97.4%, 96.5%
+     - 97.4%, 96.5%
+
+The bench's figures moved with the bench of ``d9dd96d``, not with the layout. The mutant
+survivors are the same five as above. Sign-off timed the bench's RTL runs at 71 s in this run.
+
+The open line, shortened::
+
+  OPEN electrical  capacitance/func/slow_1p08V_125C: 16 pins over; worst u_pad_usb_dq_0/pad
+                   1.029e+04 fF (at most 1e+04) ... (the same in shift and bist, at every corner)
+
+Project checks of the same target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan targets
+     - pass: utilization 54.4%, 89 pads at their listed places, 11 macros, 10,132 scan
+       registers in 8 chains; every planted fault found
+   * - Scan shift, routed netlist
+     - pass: 8 chains, 1,404 cycles; the bad chain files and a broken link rejected
+   * - Four-state reset, RTL and routed netlist
+     - pass: 9 control outputs known from 1 us to 10 us
+   * - Core clock insertion, slow corner, extracted
+     - pass: 2.405 ns worst, 1.959 ns best, limit 3.5 ns
+   * - Trunk width
+     - pass: 202 nets, 3,809 segments, 1,088 pin tapers and 7 router patches inside wide metal,
+       none narrow; three bad test trees and the layout with its widest trunk net drawn narrow
+       rejected, and the test trees with a patch inside a wide wire or over a via landing passed
+   * - EM at 1.25 times the workload's power
+     - pass: worst 39.6% of the derated limit (VDD, Metal1), vias under 6%, pads under 13%
+   * - IR drop at 1.25 times the workload's power
+     - pass: VDD 0.345%, VSS 0.321%, limit 2%
+   * - MBIST, routed netlist
+     - pass: done between core cycles 5,100 and 5,200, no SRAM failed; the stuck bit in
+       ``u_offset`` is reported
+
+Every target of the requirements is met but the data pads' load, which is a conflict between the
+specification and the kit (``runs/data_pads.rst``). The chip is therefore not signed off.
+
 Release run
 ~~~~~~~~~~~
 
-``signoff run signoff/brg.toml --release`` has not been run. It fails while any row of
-``signoff/pending`` stands, and the data pads' row stands.
+``signoff run signoff/brg.toml --release -j 8 --out build/signoff/release`` was started on the
+same build right after the run above. It applies the release bars, under which an open item
+fails, so it cannot pass while the data pads' row stands. It had not ended when this record was
+written.

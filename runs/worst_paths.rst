@@ -71,3 +71,27 @@ No hold path in the 20 of any mode comes from clock skew between a register pair
 SRAM inputs did in the first clean rebuild (run ``slack_plain``), where the ECO's fanout repair
 had hung the banks behind a buffer after their flops; the record Flow and sign-off timing gives
 that fix.
+
+Release layout
+--------------
+
+On the layout of ``df19ffa`` (release 1.0, the whole ``make signoff`` of that commit;
+``make report-worst-paths`` on its sign-off run) every group keeps the paths and causes above:
+
+============  =======================  ==========================================
+Group         Worst (20th) slack       Causes
+============  =======================  ==========================================
+core_clk      +0.884 (+0.946) ns       logic depth, 20 (the staging banks' reads)
+usb_clk       +1.061 (+2.254) ns       pad arc, 20
+usb_clk_fwd   +1.519 (+2.429) ns       pad arc, 20
+sas_clk       +2.202 (+2.623) ns       pad arc, 20
+sas_clk_fwd   +1.317 (+12.070) ns      pad arc, 18
+asynchronous  +3.350 (+3.706) ns       clock arrival 17, logic depth 3
+path delay    +2.617 (+3.510) ns       logic depth within a crossing bound, 19
+Hold, func    +0.063 (+0.099) ns       logic depth (short path) 15, pad arc 5
+Hold, shift   +0.070 (+0.101) ns       logic depth (short path) 20
+============  =======================  ==========================================
+
+bist gives the same paths as func. ``u_tag_xlate.ev_cand`` is no longer among the 20 worst of
+core_clk. In shift mode, the worst setup group is the asynchronous one, ``rst_n_i`` into the
+``sas_port`` receive flops within its bound, at +0.629 ns by this script and +0.633 ns by sign-off.
