@@ -357,6 +357,6 @@ OPEN, and every project check passed. The design is not signed off, for one reas
   tables that end at 10 pF. No bidirectional pad of the PDK has longer tables, and the 16 mA pad is
   the one with the smallest load that meets the 5.0 ns output budget.
 
-The release check, ``signoff run --release``, fails while that row stands. Its run on the build of
-the release commit had not ended when this was written; the run records give its state.
+The release check, ``signoff run --release``, fails while that row stands. On the build of the
+release commit it ended SIGNOFF FAIL on the data pads' capacitance alone.
 The state of each check is kept in the repository's run records.

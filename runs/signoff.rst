@@ -682,7 +682,25 @@ specification and the kit (``runs/data_pads.rst``). The chip is therefore not si
 Release run
 ~~~~~~~~~~~
 
-``signoff run signoff/brg.toml --release -j 8 --out build/signoff/release`` was started on the
-same build right after the run above. It applies the release bars, under which an open item
-fails, so it cannot pass while the data pads' row stands. It had not ended when this record was
-written.
+``signoff run signoff/brg.toml --release -j 8 --out build/signoff/release`` ran on the same build
+right after the run above (59 minutes). It applies the release bars, under which an open item
+fails, and its verdict was SIGNOFF FAIL (exit 1): 29 checks passed, and only ``electrical``
+failed, on the same 9 capacitance items of the data pads, which ``signoff/pending`` lists.
+``record`` passed 20 of 20 items: every figure of ``runs/signoff.csv`` was measured again within
+its tolerance. Its DRC check ran 591 KLayout rules, where the whole run above ran 863, and notes
+that the kit's extra rules are not run in a release of over 10,000 cells; the whole run ran them,
+and they passed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``df19ffa``
+     - Verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` (sign-off and project checks)
+     - SIGNOFF OPEN (exit 0): only the listed data pads' capacitance open; every project check passed
+   * - ``signoff run signoff/brg.toml --release``
+     - SIGNOFF FAIL (exit 1): only the data pads' capacitance failed
+
+The shortened line::
+
+  SIGNOFF FAIL brg (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults

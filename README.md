@@ -44,9 +44,9 @@ Release 1.0 is commit `df19ffa`. The whole `make signoff` of that commit, run fr
 with an empty `build/`, ended SIGNOFF OPEN with only the data pads' listed capacitance failing,
 and every project check passed. **The chip is not signed off**, because of the data pads' load,
 a conflict between the specification and the kit that no pad of the kit can meet.
-`signoff run --release` fails while any row of `signoff/pending` stands, so it cannot pass while
-the data pads' row stands. Its run on the build of the release commit had not ended when these
-figures were written (`runs/signoff.rst`, section Release run).
+`signoff run signoff/brg.toml --release` on the same build then ended **SIGNOFF FAIL**, as it
+must while any row of `signoff/pending` stands: 29 checks passed, the recorded figures among them,
+and only the data pads' capacitance failed (`runs/signoff.rst`, section Release run).
 
 One row of `signoff/pending` stands:
 
