@@ -42,7 +42,7 @@ stamp = $(BRG_STAMPS)/$(1)
 
 .PHONY: FORCE synth floorplan global-place place cts picture picture-cts reference \
     check-floorplan check-flow-faults equivalence check-equivalence-fault early \
-    global-route detail-route eco fill gds route picture-routed
+    global-route detail-route eco supply-straps fill gds route picture-routed release-1.0 probe-pad-straps
 FORCE:
 
 $(BRG_BUILD) $(BRG_STAMPS):
@@ -65,7 +65,8 @@ $(eval $(call stamp_rule,9_cts,$(BRG_BUILD)/8_detail_place.odb $(call stage_inpu
 $(eval $(call stamp_rule,10_global_route,$(BRG_BUILD)/9_cts.odb $(call stage_inputs,global_route),$(call stage_command,global_route)))
 $(eval $(call stamp_rule,11_detail_route,$(BRG_BUILD)/10_global_route.odb $(call stage_inputs,detail_route),$(call stage_command,detail_route)))
 $(eval $(call stamp_rule,12_eco,$(BRG_BUILD)/11_detail_route.odb $(call stage_inputs,eco) constraints/brg_shift.sdc,$(call stage_command,eco)))
-$(eval $(call stamp_rule,13_fill,$(BRG_BUILD)/12_eco.odb $(call stage_inputs,fill),$(call stage_command,fill)))
+$(eval $(call stamp_rule,12_supply_straps,$(BRG_BUILD)/12_eco.odb $(call stage_inputs,supply_straps),$(call stage_command,supply_straps)))
+$(eval $(call stamp_rule,13_fill,$(BRG_BUILD)/12_supply_straps.odb $(call stage_inputs,fill),$(call stage_command,fill)))
 
 synth: $(BRG_BUILD)/synth.v
 floorplan: $(BRG_BUILD)/4_power.odb
@@ -77,6 +78,7 @@ picture-cts: $(BRG_BUILD)/brg_cts.png
 global-route: $(BRG_BUILD)/10_global_route.odb
 detail-route: $(BRG_BUILD)/11_detail_route.odb
 eco: $(BRG_BUILD)/12_eco.odb
+supply-straps: $(BRG_BUILD)/12_supply_straps.odb
 fill: $(BRG_BUILD)/final.def
 gds: $(BRG_BUILD)/final.gds
 route: $(BRG_BUILD)/final.gds $(BRG_BUILD)/brg_routed.png
@@ -128,6 +130,11 @@ $(BRG_BUILD)/11_detail_route.odb: $(call stamp,11_detail_route)
 $(BRG_BUILD)/12_eco.odb: $(call stamp,12_eco)
 	$(call run_stage,$(call stage_command,eco),12_eco)
 
+# Release 1.1: straps from every core supply pad to the core ring, in metal only
+$(BRG_BUILD)/12_supply_straps.odb: $(call stamp,12_supply_straps)
+	$(call run_stage,$(call stage_command,supply_straps),12_supply_straps)
+	@grep '^supply straps: [0-9]' $(BRG_BUILD)/12_supply_straps.log
+
 $(BRG_BUILD)/13_fill.odb $(BRG_BUILD)/final.odb $(BRG_BUILD)/final.def $(BRG_BUILD)/final.v &: $(call stamp,13_fill)
 	$(call run_stage,$(call stage_command,fill),13_fill)
 
@@ -140,20 +147,38 @@ kit_views = $(shell printf 'source flow/settings/kit.tcl\nsource flow/settings/r
 gds_lefs := $(call kit_views,"$$tech_lef $$cell_lefs")
 gds_layouts := $(call kit_views,$$cell_layouts)
 gds_map := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-gds_dir := $(BRG_BUILD)/gds
 
-gds_command = mkdir -p $(gds_dir) && \
-    $(klayout_kit) -r scripts/gds_merge.py -rd def=$(BRG_BUILD)/final.def -rd lefs="$(gds_lefs)" \
+gds_in = mkdir -p $(1)/gds && \
+    $(klayout_kit) -r scripts/gds_merge.py -rd def=$(1)/final.def -rd lefs="$(gds_lefs)" \
         -rd layouts="$(gds_layouts)" -rd layer_map=$(gds_map) \
-        -rd sealring_script=$(kit_klayout)/tech/scripts/sealring.py -rd output=$(gds_dir)/merged.gds && \
-    $(klayout_kit) -r scripts/fill.py -rd input=$(gds_dir)/merged.gds -rd def=$(BRG_BUILD)/final.def \
-        -rd output=$(BRG_BUILD)/final.gds -rd threads=$(BRG_THREADS)
+        -rd sealring_script=$(kit_klayout)/tech/scripts/sealring.py -rd output=$(1)/gds/merged.gds && \
+    $(klayout_kit) -r scripts/fill.py -rd input=$(1)/gds/merged.gds -rd def=$(1)/final.def \
+        -rd output=$(1)/final.gds -rd threads=$(BRG_THREADS)
+gds_command = $(call gds_in,$(BRG_BUILD))
 
 $(eval $(call stamp_rule,gds,$(BRG_BUILD)/final.def scripts/gds_merge.py scripts/fill.py flow/settings/route.tcl,$(gds_command)))
 
 $(BRG_BUILD)/final.gds: $(call stamp,gds)
 	$(call run_stage,$(gds_command),gds)
 	@grep '^gds merge' $(BRG_BUILD)/gds.log
+
+# Release 1.0 from the same routed ECO, filled and streamed out in a folder of its own without the
+# supply straps, for the comparison of the two releases
+RELEASE_1_0 := $(BRG_BUILD)/release_1_0
+release_fill_command = mkdir -p $(RELEASE_1_0) && cp $(BRG_BUILD)/12_eco.odb $(RELEASE_1_0)/ && \
+    BRG_BUILD=$(RELEASE_1_0) BRG_FILL_FROM=12_eco $(call stage_command,fill)
+release_gds_command = $(call gds_in,$(RELEASE_1_0))
+
+$(eval $(call stamp_rule,release_1_0_fill,$(BRG_BUILD)/12_eco.odb $(call stage_inputs,fill),$(release_fill_command)))
+$(eval $(call stamp_rule,release_1_0_gds,$(RELEASE_1_0)/final.def scripts/gds_merge.py scripts/fill.py flow/settings/route.tcl,$(release_gds_command)))
+
+release-1.0: $(RELEASE_1_0)/final.gds
+
+$(RELEASE_1_0)/final.def $(RELEASE_1_0)/final.v &: $(call stamp,release_1_0_fill)
+	$(call run_stage,$(release_fill_command),release_1_0_fill)
+
+$(RELEASE_1_0)/final.gds: $(call stamp,release_1_0_gds)
+	$(call run_stage,$(release_gds_command),release_1_0_gds)
 
 # The pictures are drawn by OpenROAD's viewer, since the router draws none
 $(eval $(call stamp_rule,picture_placed,$(BRG_BUILD)/placed.def flow/picture.tcl flow/settings/kit.tcl,placed))
@@ -240,3 +265,9 @@ BRG_SIGNOFF_CONFIG ?= signoff/brg.toml
 early: $(BRG_BUILD)/placed.def
 	signoff run $(BRG_SIGNOFF_CONFIG) -j $(BRG_THREADS) --early $(BRG_BUILD)/placed.def > $(BRG_BUILD)/early.log 2>&1 || { tail -n 40 $(BRG_BUILD)/early.log; exit 1; }
 	@tail -n 3 $(BRG_BUILD)/early.log
+
+# Pad straps of the power stage by side, with the top metals' directions as built and turned
+probe-pad-straps: $(BRG_BUILD)/3_keepout.odb
+	@for ring in "TopMetal2 TopMetal1" "TopMetal1 TopMetal2"; do for flip in 0 1; do \
+	    PROBE_RING="$$ring" PROBE_FLIP=$$flip $(PLACE_ROUTE) scripts/pad_strap_probe.tcl 2>&1 | grep '^pad straps:' || exit 1; \
+	done; done
