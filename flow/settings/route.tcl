@@ -42,7 +42,8 @@ set route_hold_margin 0.10
 set rcx_rules $kit_platform/rcx_patterns.rules
 
 # Fillers
-# Filler cells only, since the decap cells break rule M1.b next to the cells.
+# Filler cells only. They go in after routing, and the decap cells' Metal1 was checked against
+# placed cells but never against routed Via1 landings (record Decap cells and rule M1.b).
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Sessions at both corners
