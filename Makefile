@@ -23,7 +23,7 @@ SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 .DEFAULT_GOAL := all
 .PHONY: all ci signoff-ci signoff-early signoff
 
-all: unit sim place check-floorplan equivalence signoff-early gds picture-routed
+all: unit sim place check-floorplan equivalence signoff-early gds release-1.0 picture-routed
 
 # The specification's checks of the sources: lock, design record, bench and mutants
 signoff-ci:
@@ -38,7 +38,7 @@ signoff-early: $(BRG_BUILD)/placed.def
 # when one before it failed, and the target fails if any of them did.
 SIGNOFF_OUT := build/signoff/brg
 SIGNOFF_ARGS ?=
-signoff_steps := check-floorplan check-scan check-xreset check-clock check-em check-ir check-bist
+signoff_steps := check-floorplan check-scan check-xreset check-clock check-em check-ir check-bist check-base-layers
 
 signoff: route
 	@failed=; \

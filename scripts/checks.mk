@@ -38,7 +38,7 @@ BIST_NETLIST ?= $(CHECK_NETLIST)
 CHECK_TIMEOUT ?= 1800
 check_simulate = timeout $(CHECK_TIMEOUT) $(SIMULATE)
 
-check_dirs := $(addprefix $(CHECKS_BUILD)/,em ir clock xreset scan bist)
+check_dirs := $(addprefix $(CHECKS_BUILD)/,em ir clock xreset scan bist base_layers)
 
 # Every check first runs on its cases under tests/cases/, and each bad input must be rejected with the
 # check's own verdict and the reason named with it, because a crash would also end in a failure.
@@ -51,9 +51,9 @@ reject = if $(1) > $(2) 2>&1; then echo "$(2): the bad input passed"; exit 1; fi
 accept = $(1) > $(2) 2>&1 && grep -q "$(3)" $(2) || { status=$$?; tail -n 40 $(2); \
   test $$status -ne 124 || echo "$(2): stopped after $(CHECK_TIMEOUT) s"; echo "$(2): failed"; exit 1; }
 
-.PHONY: checks check-em check-ir check-clock check-xreset check-scan check-bist power-reports
+.PHONY: checks check-em check-ir check-clock check-xreset check-scan check-bist power-reports check-base-layers
 
-checks: check-em check-ir check-clock check-xreset check-scan check-bist
+checks: check-em check-ir check-clock check-xreset check-scan check-bist check-base-layers
 
 $(check_dirs):
 	mkdir -p $@
@@ -246,3 +246,22 @@ report-timing-compare:
 	@COMPARE_STAGE=13_fill COMPARE_ENDS=$(paths_dir)/compare_ends.txt COMPARE_REPORT=$(paths_dir)/compare.txt \
 	  $(PLACE_ROUTE) scripts/timing_compare.tcl > $(paths_dir)/compare.log 2>&1 || { tail -n 20 $(paths_dir)/compare.log; exit 1; }
 	@cat $(paths_dir)/compare.txt
+
+# Metal-only change from release 1.0
+# Release 1.1 adds metal and vias alone, so every layer below Metal1 of its GDS must equal that of
+# 1.0, which make builds from the same commit without the supply straps, and the netlists and cells
+# must be equal. The bad input is 1.1's GDS with one standard cell moved by one site.
+RELEASE_1_0_DIR ?= $(BRG_BUILD)/release_1_0
+base_layers = klayout -b -r scripts/base_layers.py -rd threads=$(BRG_THREADS)
+base_cases_dir := $(CHECKS_BUILD)/base_layers
+
+check-base-layers: $(BRG_BUILD)/final.gds $(RELEASE_1_0_DIR)/final.gds | $(CHECKS_BUILD)/base_layers
+	@klayout -b -r tests/cases/base_layers/move_cell.py -rd input=$(BRG_BUILD)/final.gds \
+	    -rd output=$(base_cases_dir)/moved_cell.gds > $(base_cases_dir)/move_cell.log 2>&1 || { tail -n 20 $(base_cases_dir)/move_cell.log; exit 1; }
+	@$(call reject,$(base_layers) -rd reference=$(RELEASE_1_0_DIR)/final.gds -rd layout=$(base_cases_dir)/moved_cell.gds \
+	    -rd scope=base -rd report=$(base_cases_dir)/case_moved_cell.rpt,$(base_cases_dir)/case_moved_cell.log,BASE LAYERS FAIL,Activ)
+	@$(call accept,$(base_layers) -rd reference=$(RELEASE_1_0_DIR)/final.gds -rd layout=$(BRG_BUILD)/final.gds \
+	    -rd scope=base -rd report=$(base_cases_dir)/base_layers.rpt,$(base_cases_dir)/base_layers.log,BASE LAYERS PASS)
+	@$(call accept,python3 scripts/netlist_compare.py --reference-verilog $(RELEASE_1_0_DIR)/final.v --verilog $(BRG_BUILD)/final.v \
+	    --reference-def $(RELEASE_1_0_DIR)/final.def --def $(BRG_BUILD)/final.def,$(base_cases_dir)/netlists.log,NETLISTS EQUAL)
+	@tail -n 1 $(base_cases_dir)/base_layers.log; tail -n 1 $(base_cases_dir)/netlists.log
