@@ -255,3 +255,17 @@ covered" means that no such run exists yet.
        progress. The bench's completion limits follow the bytes outstanding
        at the bus rate.
      - ``+test=workload`` (FIGURE workload_mbps 177.6)
+   * - T3
+     - Found in the IR and EM records of release 1.0, not by the readings:
+       the power stage drew straps from the pads to the core ring only on
+       the east and west sides, and only from pins of VSS. The four north
+       and south supply pads and all five VDD pads fed the core ring through
+       the pad ring's own supply bus, which was not sized for core current.
+       The north and south pads carried 1.6 to 5.7 mA against 11 to 19 mA
+       at the east and west pads.
+     - medium
+     - Release 1.1 adds straps from each of those seven pads' own pins to
+       the ring, as a metal-only ECO on the routed database of 1.0. The
+       base layers of both releases are compared in every ``make signoff``.
+     - Record *Supply pad straps of release 1.1*, ``make check-base-layers``
+       and the EM and IR checks of the whole run

@@ -61,7 +61,24 @@ Supplies
 Timing is signed off at 1.08 V and 125 C (slow) and at 1.32 V and -40 C
 (fast), with the pad views at 3.0 V and 3.6 V on IOVDD. The core supply pads
 are spread over all four sides, and the grid is sized for the IR and EM
-limits in *Hoddesdonite-BRG specification*, section Sizes and margins.
+limits in *Hoddesdonite-BRG specification*, section Sizes and margins. From
+release 1.1 on, each of the ten core supply pads feeds the core ring through
+straps of its own on the top metals. In release 1.0 only the five VSS pads
+on the east and west sides had such straps, and the other pads fed the ring
+through the pad ring's supply bus (record *Supply pad straps of release
+1.1*).
+
+The hand-off lacks these supply analyses:
+
+- Simultaneous switching on the I/O supply. The two IOVDD and two IOVSS pads
+  feed all 43 output and bidirectional pads, which drive 10 pF each. The
+  specification gives no package or board model, so no inductance was
+  available to judge the bounce against, and it was not analysed.
+- Static drop and EM on IOVDD and IOVSS. The checks cover only the core
+  rails. The pad ring's I/O buses were not extracted or solved.
+- Dynamic drop on the core rails. Only the static drop at 1.25 times the
+  workload's power was solved. The rows hold filler cells only and no
+  decoupling cells.
 
 Clocks
 ------
