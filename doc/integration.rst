@@ -366,14 +366,17 @@ bonding.
 Open items
 ----------
 
-The views above are built from the layout of release 1.0 (commit ``df19ffa``), which the whole
-``make signoff`` of that commit checked from a clean clone. Its sign-off verdict was SIGNOFF
+The views above are built from the layout of release 1.1 (commit ``84bd221``), which the whole
+``make signoff`` of that commit checked from a clean clone. Release 1.1 differs from release 1.0
+(``df19ffa``) in metal and vias only, and its layers below Metal1 and its netlist equal those of
+1.0. Its sign-off verdict was SIGNOFF
 OPEN, and every project check passed. The design is not signed off, for one reason:
 
 - The data pads carry 10.29 pF, the 10 pF board load and the 16 mA pad's own input, against delay
   tables that end at 10 pF. No bidirectional pad of the PDK has longer tables, and the 16 mA pad is
   the one with the smallest load that meets the 5.0 ns output budget.
 
-The release check, ``signoff run --release``, fails while that row stands. On the build of the
-release commit it ended SIGNOFF FAIL on the data pads' capacitance alone.
+The release check, ``signoff run --release``, fails while that row stands. On the build of
+release 1.0 it ended SIGNOFF FAIL on the data pads' capacitance alone, and its run on release 1.1
+is recorded with the sign-off runs.
 The state of each check is kept in the repository's run records.

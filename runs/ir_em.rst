@@ -195,3 +195,13 @@ Worst pad connection        12.1 % (east pad, Metal4)                7.3 % (east
 ==========================  =======================================  ==================================
 
 EM percentages are of 60% of the LEF's DC limit, and the IR limit is 2%. Both pass.
+
+On release 1.1
+--------------
+
+Release 1.1 (``84bd221``) straps every core supply pad to the core ring. Its whole ``make
+signoff`` ran both checks, and the drop maps in ``runs/`` are now from that run. The drop fell to
+0.225 % on VDD and 0.223 % on VSS, the worst grid wire to 22.9 % (VDD) and 21.7 % (VSS), and the
+worst pad connection to 5.9 %. The record *Supply pad straps of release 1.1* gives each pad's
+current before and after. The estimates and omissions listed above still hold, among them the
+pad ring's bus given to the nearest pad of its rail.

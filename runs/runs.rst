@@ -199,3 +199,13 @@ history that was not kept (shown in italics). Their changes were committed again
      - 0
      - 67,297 placed cells (sign-off's count), 1.178 mm2 cell area; trunk check: 0 of 3,809
        segments narrow, 7 router patches inside wide metal
+   * - ``routed_supply_straps``
+     - ``84bd221`` (release 1.1)
+     - the routed database of 1.0 with straps from seven core supply pads to the core ring, metal
+       only; fill, GDS; whole ``make signoff``
+     - +0.633 (sign-off, shift); func +0.885
+     - 0
+     - +0.062 (sign-off, fast)
+     - no net routed again
+     - 0
+     - cells and netlist as 1.0; IR VDD 0.225%, VSS 0.223%; worst EM 22.9%

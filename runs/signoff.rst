@@ -704,3 +704,62 @@ and they passed there.
 The shortened line::
 
   SIGNOFF FAIL brg (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1: whole make signoff of ``84bd221``
+----------------------------------------------
+
+Release 1.1 changes metal only. A new stage after the routed ECO straps every core supply pad
+whose own rail had no strap to the core ring (record *Supply pad straps of release 1.1*), and
+``make signoff`` gained the base-layer check against 1.0.
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of ``84bd221`` with an empty
+``build/`` and the lock beside it. It took 2 hours 36 minutes, 2 hours 10 of them in the DRC
+check, and ended with ``make signoff: the sign-off command and every project check passed``. The
+verdict was SIGNOFF OPEN: 28 checks passed, and the only failing items are the data pads'
+capacitance, which ``signoff/pending`` lists. DRC ran all 863 rules of the kit's deck with no
+marker outside the kit's pad cells. Every recorded figure came out as in the run of ``df19ffa``,
+so ``runs/signoff.csv`` did not change: setup +0.633 ns (shift; func +0.885), hold +0.062 ns,
+150.87 mW, 49,473 cells after synthesis, 8,340,544 um2. The mutant survivors are the same five
+(28 of 30, control 17 of 20). Sign-off timed the bench's RTL runs at 86 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, design, size, structure, placement, bench (16 of 16), antenna, crossings (10 of 10),
+       equiv (6 of 6), grid, parasitics, slack (63 of 63), corners, rtl (6 of 6), coverage,
+       clocks, exceptions, constrained, sdc (34 of 34), routing, macros, power, ir,
+       gatesim (22 of 22), lvs (28 of 28), mutants, drc (3 of 3), goals (3 of 3)
+   * - Open (listed)
+     - electrical, 9 capacitance items (the 16 data pads in each mode and corner)
+   * - Not applicable
+     - rebuilt, frozen, levels, faults, record (figures written, not compared)
+
+Project checks of the same target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan targets
+     - pass: utilization 54.4%, 89 pads, 11 macros, 10,132 scan registers in 8 chains; every
+       planted fault found
+   * - Scan shift, routed netlist
+     - pass: 8 chains, 1,404 cycles
+   * - Four-state reset, RTL and routed netlist
+     - pass: 9 control outputs known from 1 us to 10 us
+   * - Core clock insertion and trunk width
+     - pass: 2.405 ns worst, limit 3.5 ns; 3,809 trunk segments, none narrow, 7 router patches
+       inside wide metal
+   * - EM at 1.25 times the workload's power
+     - pass: worst 22.9% of the derated limit (VDD, Metal1), vias under 5%, pads under 6%
+   * - IR drop at 1.25 times the workload's power
+     - pass: VDD 0.225%, VSS 0.223%, limit 2%
+   * - MBIST, routed netlist
+     - pass: done between core cycles 5,100 and 5,200, no SRAM failed
+   * - Base layers against 1.0
+     - pass: 20 layers equal, netlists and components equal; the GDS with one cell moved by one
+       site rejected on Activ, GatPoly, Cont and pSD
