@@ -182,3 +182,21 @@ Not checked
 - The DRC windows around the straps during the trials were a quick look only. The verdict on the
   straps is the whole run's DRC of ``84bd221``, which ran all 863 rules of the kit's deck and
   found none broken.
+
+Release 1.0 against ``df19ffa``
+-------------------------------
+
+The base-layer check reads 1.0 as ``make release-1.0`` builds it from the commit under test. To
+show that this is the released layout, the same script ran once in ``all`` scope, on every layer
+and datatype, between the GDS of ``df19ffa`` from its clean-clone run and the 1.0 GDS that the
+whole run of ``84bd221`` built from its own clean clone::
+
+  klayout -b -r scripts/base_layers.py -rd reference=<df19ffa>/final.gds \
+      -rd layout=<84bd221>/release_1_0/final.gds -rd scope=all -rd threads=2
+  Activ.drawing          1/0     5042842   5042842    25 s  xor 0
+  TopVia2.drawing      133/0      177804    177804    13 s  xor 0
+  TopMetal2.drawing    134/0        4562      4562    14 s  xor 0
+  compared 57 layers in 894 s, threads=2
+  ALL LAYERS PASS
+
+All 57 layers and datatypes are equal, the metals and their fill included.
