@@ -63,7 +63,7 @@ Timing is signed off at 1.08 V and 125 C (slow) and at 1.32 V and -40 C
 are spread over all four sides, and the grid is sized for the IR and EM
 limits in *Hoddesdonite-BRG specification*, section Sizes and margins. From
 release 1.1 on, each of the ten core supply pads feeds the core ring through
-straps of its own on the top metals. In release 1.0 only the five VSS pads
+straps of its own on the top metals. In release 1.0 only the three VSS pads
 on the east and west sides had such straps, and the other pads fed the ring
 through the pad ring's supply bus (record *Supply pad straps of release
 1.1*).

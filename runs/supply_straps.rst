@@ -3,7 +3,7 @@ Supply pad straps of release 1.1
 
 Release 1.0 (``df19ffa``) fed the core ring from fewer pads than the floorplan shows. The power
 stage's pad connection drew TopMetal2 straps over the pads of the east and west sides only, and
-over the two kinds of supply pad it left out the VDD pin. Of the ten core supply pads, only the
+over the VDD pads it drew none for VDD. Of the ten core supply pads, only the
 three VSS pads on the east and west sides had straps of their own. The other seven fed the ring
 through the pad ring's own supply bus, which runs through every pad cell and was never sized for
 core current. Release 1.1 adds the missing straps as a metal-only ECO on the routed database of
