@@ -763,3 +763,28 @@ Project checks of the same target:
    * - Base layers against 1.0
      - pass: 20 layers equal, netlists and components equal; the GDS with one cell moved by one
        site rejected on Activ, GatPoly, Cont and pSD
+
+Release run of 1.1
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/brg.toml --release -j 8 --out build/signoff/release`` ran on the same build
+right after the run above (79 minutes, while CI ran beside it). Its verdict was SIGNOFF FAIL
+(exit 1), as it must be while the data pads' row stands: 29 checks passed, and only
+``electrical`` failed, on the same 9 capacitance items. ``record`` passed 20 of 20 items, so every
+figure of ``runs/signoff.csv`` was measured again within its tolerance. Its DRC check ran without
+the kit's extra rules, as in the release run of 1.0, and passed. ``make handoff`` rebuilt the 14
+hand-off views from the same build and read each back, and the pad list matched the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``84bd221``
+     - Verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` (sign-off and project checks)
+     - SIGNOFF OPEN (exit 0): only the listed data pads' capacitance open; every project check passed
+   * - ``signoff run signoff/brg.toml --release``
+     - SIGNOFF FAIL (exit 1): only the data pads' capacitance failed
+
+The shortened line::
+
+  SIGNOFF FAIL brg (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults

@@ -52,8 +52,11 @@ pads) to the core ring, so each of the ten now feeds the ring directly. The stat
 The whole `make signoff` of `84bd221`, run from a clean clone with an empty `build/`, ended
 SIGNOFF OPEN with only the data pads' listed capacitance failing, and every project check passed.
 **The chip is not signed off**, because of the data pads' load, a conflict between the
-specification and the kit that no pad of the kit can meet. The release run of 1.1 is recorded in
-`runs/signoff.rst`, section Release 1.1. `make handoff` was rebuilt for 1.1 on the same build.
+specification and the kit that no pad of the kit can meet. `signoff run signoff/brg.toml
+--release` on the same build then ended **SIGNOFF FAIL**, as it must while any row of
+`signoff/pending` stands: 29 checks passed, the recorded figures among them, and only the data
+pads' capacitance failed (`runs/signoff.rst`, section Release run of 1.1). `make handoff` was
+rebuilt for 1.1 on the same build.
 
 One row of `signoff/pending` stands:
 
