@@ -50,7 +50,7 @@ endef
 stamp = $(BRG_STAMPS)/$(1)
 
 .PHONY: FORCE synth floorplan global-place place cts picture picture-cts reference \
-    check-floorplan check-flow-faults equivalence check-equivalence-fault early check-eco-spares \
+    check-floorplan check-flow-faults equivalence check-equivalence-fault early check-eco-spares check-eco-decaps \
     global-route detail-route eco supply-straps spares decap fill gds route picture-routed picture-spare release-1.0 release-1.1 probe-pad-straps
 FORCE:
 
@@ -335,12 +335,39 @@ probe-pad-straps: $(BRG_BUILD)/3_keepout.odb
 	    PROBE_RING="$$ring" PROBE_FLIP=$$flip $(PLACE_ROUTE) scripts/pad_strap_probe.tcl 2>&1 | grep '^pad straps:' || exit 1; \
 	done; done
 
-# The routed ECO must run through a spare group whose inputs, clock pins among them, all hang on one
-# tie cell, on a copy of the routed database
+# Routed ECO cases, each on a copy of the routed database
+# The ECO must run through a spare group whose inputs, clock pins among them, all hang on one tie
+# cell, and route the tie net to all of them. The net check must fail on that net with one more pin
+# that no wire reaches.
+eco_case = rm -rf $(BRG_BUILD)/$(1) && mkdir -p $(BRG_BUILD)/$(1) && cp $(BRG_BUILD)/11_detail_route.odb $(BRG_BUILD)/$(1)/ && \
+    if ! BRG_BUILD=$(BRG_BUILD)/$(1) BRG_FLOW_CASE=tests/cases/$(2).tcl $(call stage_command,eco) > $(BRG_BUILD)/$(1)/eco.log 2>&1; then \
+    tail -n 5 $(BRG_BUILD)/$(1)/eco.log; echo "eco case: the stage stopped"; exit 1; fi; \
+    grep "$$(sed -n 's/^\# expect: //p' tests/cases/$(2).tcl)" $(BRG_BUILD)/$(1)/eco.log || { echo "eco case: the case was not planted"; exit 1; }
+routed_nets = $(1) $(PLACE_ROUTE) $(2) > $(3) 2>&1
+
 check-eco-spares: $(BRG_BUILD)/11_detail_route.odb
-	@rm -rf $(BRG_BUILD)/eco_case && mkdir -p $(BRG_BUILD)/eco_case
-	@cp $(BRG_BUILD)/11_detail_route.odb $(BRG_BUILD)/eco_case/
-	@if ! BRG_BUILD=$(BRG_BUILD)/eco_case BRG_FLOW_CASE=tests/cases/eco_spare_tie.tcl $(call stage_command,eco) > $(BRG_BUILD)/eco_case/eco.log 2>&1; then \
-	    tail -n 5 $(BRG_BUILD)/eco_case/eco.log; echo "eco case: the stage stopped"; exit 1; fi
-	@grep "$$(sed -n 's/^# expect: //p' tests/cases/eco_spare_tie.tcl)" $(BRG_BUILD)/eco_case/eco.log || { echo "eco case: the case was not planted"; exit 1; }
-	@echo "eco case: the stage ran through"
+	@$(call eco_case,eco_case,eco_spare_tie)
+	@tie=$$(sed -n 's/^eco case: .* on \([^ ]*\)$$/\1/p' $(BRG_BUILD)/eco_case/eco.log); \
+	$(call routed_nets,CHECK_DB=$(BRG_BUILD)/eco_case/12_eco.odb CHECK_NETS=$$tie,scripts/routed_nets.tcl,$(BRG_BUILD)/eco_case/routed_nets.log) || { \
+	    grep '^routed nets:' $(BRG_BUILD)/eco_case/routed_nets.log; echo "eco case: the tie net $$tie is not routed"; exit 1; }; \
+	grep '^routed nets:' $(BRG_BUILD)/eco_case/routed_nets.log; \
+	if $(call routed_nets,CASE_DB=$(BRG_BUILD)/eco_case/12_eco.odb CHECK_NETS=$$tie,tests/cases/routed_net_open.tcl,$(BRG_BUILD)/eco_case/routed_net_open.log) \
+	    || ! grep -q 'ROUTED NETS FAIL' $(BRG_BUILD)/eco_case/routed_net_open.log; then \
+	    tail -n 5 $(BRG_BUILD)/eco_case/routed_net_open.log; echo "eco case: the net check passed a pin that no wire reaches"; exit 1; fi
+	@grep '^routed nets: net' $(BRG_BUILD)/eco_case/routed_net_open.log | cut -c1-160
+	@echo "eco case: the stage ran through and routed the tie net; the open pin was rejected as expected"
+
+# A new cell that lands on a decap must take its place: the ECO removes and counts the decap, the
+# cell stays where it landed, and its nets are routed
+check-eco-decaps: $(BRG_BUILD)/11_detail_route.odb
+	@$(call eco_case,eco_decap_case,eco_decap_room)
+	@log=$(BRG_BUILD)/eco_decap_case/eco.log; \
+	removed=$$(sed -n 's/^eco: \([0-9]*\) decaps removed in all$$/\1/p' $$log); \
+	set -- $$(sed -n 's/^eco case: \([^ ]*\) planted at \([0-9]*\) \([0-9]*\) over \([^,]*\), nets \([^ ]*\) \([^ ]*\)$$/\1 \2 \3 \4 \5 \6/p' $$log); \
+	if [ $$# -ne 6 ]; then echo "eco case: no planted buffer in the log"; exit 1; fi; \
+	if [ -z "$$removed" ] || [ "$$removed" -lt 1 ]; then echo "eco case: the stage removed no decap (\"$$removed\")"; exit 1; fi; \
+	echo "eco case: $$removed decaps removed in all"; \
+	$(call routed_nets,CHECK_DB=$(BRG_BUILD)/eco_decap_case/12_eco.odb CHECK_NETS="$$5 $$6" CHECK_PLACED="$$1 $$2 $$3" CHECK_GONE=$$4,scripts/routed_nets.tcl,$(BRG_BUILD)/eco_decap_case/routed_nets.log) || { \
+	    grep '^routed nets:' $(BRG_BUILD)/eco_decap_case/routed_nets.log; echo "eco case: the buffer on the decap was not kept or not routed"; exit 1; }; \
+	grep '^routed nets:' $(BRG_BUILD)/eco_decap_case/routed_nets.log
+	@echo "eco case: the decap under the new buffer was removed and counted, and the buffer kept its place and was routed"

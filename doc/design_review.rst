@@ -310,7 +310,8 @@ covered" means that no such run exists yet.
        own, and the ECO takes a net for a clock only where the timer
        propagates a clock on it.
      - ``make check-eco-spares``, which runs the ECO on one spare group with
-       all 36 inputs on one tie, and the flow's run to GDS
+       all 36 inputs on one tie and checks that the tie net is routed to
+       all 37 pins, and the flow's run to GDS
    * - P2
      - The stages share one chain of stamps, so a new power, spare and decap
        stage would rebuild 1.0 and 1.1 as 2.0.
@@ -338,7 +339,8 @@ covered" means that no such run exists yet.
        sites, sized from release 1.0's routed ECO, stays empty, and the ECO
        removes a decap only by a step that counts it.
      - The derivation in *Hoddesdonite-BRG specification*, section
-       Decoupling, and the ECO stage's count of removed decaps
+       Decoupling, the ECO stage's count of removed decaps, and
+       ``make check-eco-decaps``, which puts a new buffer on a decap
    * - P5
      - Counting about 670 spare cells in the utilization moves it from 52%
        to 52.2%, and a floorplan that sized the core again would push the

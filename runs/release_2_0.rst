@@ -77,6 +77,9 @@ removed no decap::
 
   eco: 0 decaps removed in all
 
+The repair commands placed each of their new cells on a free site themselves, so none landed on
+a decap. The case in section *Decap removal in the routed ECO* shows the step at work.
+
 The picture ``runs/brg_spare_decaps.png`` (``make picture-spare``) shows the rows round the
 first group, ``spare_g00``, 120 by 100 um at die (500, 520), without signal wires. Decaps fill the
 rows, and the dark gaps at even steps along each row are the sites kept for the routed ECO.
@@ -164,10 +167,43 @@ the same case::
 
   Error: eco_2e16d4a.tcl, 54 clock net spare_g00_tie_clock drives 36 pins and no SRAM
 
+The target then reads the ECO's database with ``scripts/routed_nets.tcl``, which joins the net's
+wire and via shapes and its pin shapes wherever they touch on a shared layer, and wants one
+piece. The rewired tie net is routed to every pin. To see the check fail, the target moves the
+input of a far spare NAND onto the same net without a wire, and the check must find two pieces::
+
+  routed nets: spare_g00_tie_clock joins its 37 pins
+  routed nets: net spare_g00_tie_clock falls into 2 pieces: spare_g00_a21oi_1/A1,...
+
+Decap removal in the routed ECO
+-------------------------------
+
+``make check-eco-decaps`` runs the routed ECO on a copy of the routed database with a case that
+inserts a buffer in front of a NAND gate's input right after hold repair and puts it on the decap
+nearest the core's centre, as a repair that found no free site would. The ECO must remove that
+decap and count it, the buffer must stay where it landed, and both of its nets must be routed::
+
+  eco case: eco_case_buffer30366 planted at 1447200 1519560 over DECAP_2656, nets _035681_ eco_case_net29783
+  eco case: 22 decaps removed in all
+  routed nets: eco_case_buffer30366 stands at 1447200 1519560
+
+Twenty-one of the 22 decaps lay under hold delay cells. Once the buffer overlaps a decap, the
+placement is no longer legal, and the repair commands leave their later cells where they insert
+them instead of on a free site, here at the core's west edge. The ECO then makes room for those
+as well. With the removal step taken out of the ECO script, the same case keeps the decap and
+the legalizer moves the buffer away, so the target fails::
+
+  eco: 0 decaps removed in all
+  routed nets: cell eco_case_buffer30366 stands at 1441920 1530900, not at 1447200 1519560
+  routed nets: cell DECAP_2656 is still there
+
+Both cases ran on the routed database of the clean-clone build of ``ac952b1``; the decap case and
+the net check came in the commit after it.
+
 What was not checked
 --------------------
 
 Dynamic drop is not simulated, so the decap budget is a hand derivation. The decap stage's drop
-map uses default activity. The case above shows that the ECO no longer stops on a tie net, and
-not that the rewired net routes cleanly, since the case leaves its nets to the ECO's incremental
-route without checking the result.
+map uses default activity. The net check of the ECO cases joins shapes by their boxes, so it
+shows that the wires reach every pin, and not that they are free of shorts or spacing faults,
+which the router's own check and sign-off judge on the real layout.

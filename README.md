@@ -168,7 +168,8 @@ Other targets:
   project's checks on the same layout and that run's reports: the floorplan and scan targets
   with the spare groups, scan shift, the four-state reset check, core clock insertion and trunk
   width, supply EM and IR at 1.25 times the workload's power, MBIST with a stuck SRAM bit, and
-  the routed ECO on a spare group whose inputs all hang on one tie (`check-eco-spares`). It fails
+  the routed ECO on a spare group whose inputs all hang on one tie (`check-eco-spares`) and with
+  a new buffer on a decap (`check-eco-decaps`), each with its nets routed. It fails
   if any of them fails. `SIGNOFF_ARGS=--record` records the figures.
 - `make signoff-1.1` builds 1.1 and 1.0 and runs `signoff/brg_1_1.toml` (frozen against 1.0,
   logic, layout, decks, timing) and the GDS comparison of their base layers.
