@@ -230,8 +230,54 @@ now from that run.
      - 4.2%, 5.9%
      - 4.5%, 5.8%
 
-The decaps draw no static current, so they do not enter these figures. The worst VDD node is now
-a clock buffer 716 um from the east VDD pad, and the worst Metal1 pieces are 0.35 um rail
-segments beside via stacks in the west logic (VDD at die (532.6, 1236.1)). The placement there
-differs from 1.1's, and we did not trace the rise further. Every figure stays well inside its
-limit, and the estimates and omissions listed above still hold.
+The decaps draw no static current, so they do not enter these figures as loads. The worst VDD
+node is now a clock buffer 716 um from the east VDD pad. The worst Metal1 pieces are short rail
+segments in the west logic, and their rise comes mostly from how the grid solver models the
+decaps, not from the metal, which is 1.1's.
+
+The solver gives each supply pin rectangle of a cell a node of its own and ties all of them to one
+node of the instance through about 1 mohm, and the current through these ties is not in the
+current files. A ``sg13g2_decap_8`` has four VDD and six VSS rectangles (the rail and its stubs),
+so the model takes each decap for a jumper across most of its 3.36 um. The fill cells that held
+these sites in 1.1 have one rectangle a pin and make no jumper. Where decaps fill a row, the
+solver sees a Metal1 rail several times more conductive than the metal, so the rails take a
+larger share of the current between the core ring and the stacks, and it crowds into the short
+bits of real rail between one decap's stub and the next. The real stubs end in the cell, so they
+carry no such current.
+
+We read both releases' current files with ``scripts/em_check.py`` and small scripts of our own,
+took the cells at each place from the layout and the power report, and solved a two-row case (a
+100 um rail beside a Metal3 strap, fed at one end, 1 mA at the other) with the open grid solver
+that sign-off runs. At 1.25 times the workload's power, on Metal1 rails of 0.44 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place (um)
+     - 1.1
+     - 2.0
+     - Cells there in 2.0
+   * - VDD, x 532.4 to 533.0, y 1236.1
+     - 0.17 uA, 0.1%
+     - 94.9 uA, 36.0%
+     - two abutting decap_8 above, a fill cell and a scan flop below
+   * - VSS, x 397.8 to 398.1, y 1625.4
+     - 15.9 uA, 6.0%
+     - 116.3 uA, 44.0%
+     - the joint of two decap_8, a fill_8 above
+
+The VSS rail draws no load between the ring and x 424 in either release, so all of its current
+there passes along the rail. The cells on the VDD rail between the stacks on either side of its
+place (75.6 um apart) draw at most 33.7 uA, less than the 76 uA at the workload's power in the
+piece. A clock buffer there (``clkbuf_7_19__f__000897_``, 23.6 uW) is new in 2.0 and is the only
+real change of load. Along the VDD rail at y 1236.1 from x 358 to 419, 10.8 of 60.5 um of rail
+carry current in 2.0, and the rail reads 0.055 ohm/um against the metal's 0.307 (1.1: 0.306).
+Over the chip the cells' load is unchanged (39.9 and 40.2 mA), while the current that climbs from
+Metal1 back up through Via1 rose from 4.07 to 6.31 mA on VDD and 4.10 to 5.82 mA on VSS. In the
+two-row case the rail's worst piece carried 438 uA beside fill cells, 471 uA beside decaps and
+698 uA with one fill cell over a decap joint, on the same metal.
+
+We did not solve the grid again without the ties, so the figures of 2.0 as built are not known,
+and the same model may lower the static drop figures a little. The solved figures are
+pessimistic and pass, so no layout change follows. Every figure stays well inside its limit, and
+the estimates and omissions listed above still hold.
