@@ -192,3 +192,9 @@ run. By then lock, size, structure, placement, antenna, equiv, bench, grid, cros
 parasitics, slack, frozen, corners, rtl, exceptions, clocks, constrained, power, sdc, macros and
 ir had passed, and electrical was open on the data pads' listed capacitance alone. The whole
 target is still to be run.
+
+A second run started in the working tree at ``406f7b2`` beside the whole sign-off of release 2.0
+and its release run. It pushed the machine's memory to its limit, the out-of-memory killer ended
+the release run, and the second run was stopped after 38 minutes, with lock, size, structure,
+placement, antenna, crossings, grid, frozen and rtl passed, so
+that the release run could start again.

@@ -210,10 +210,10 @@ history that was not kept (shown in italics). Their changes were committed again
      - 0
      - cells and netlist as 1.0; IR VDD 0.225%, VSS 0.223%; worst EM 22.9%
    * - ``routed_release_2_0``
-     - ``b7cdd9a`` (release 2.0)
+     - ``b7cdd9a``, ``ac952b1`` (release 2.0)
      - spare groups before placement, decaps after global route, pad straps in the power stage;
-       fill, GDS; release run and project checks (the whole run was ended by the out-of-memory
-       killer)
+       fill, GDS; release run and project checks at ``b7cdd9a``, whole ``make signoff`` and
+       release run at ``ac952b1`` on the same layout
      - +0.230 (sign-off, shift); func +0.860
      - 0
      - +0.057 (sign-off, fast)

@@ -899,3 +899,64 @@ area 1,194,440 um2, wire length 4,278,350 um), so a later release run's record c
 ``4fb88ed`` (an open output of a spare cell has no net), and read each back. The pad list and the
 spare list matched the layout. ``make power-reports`` wrote the IR and EM reports and the drop
 maps in ``runs/`` from the release run's reports.
+
+Release 2.0: whole sign-off of ``ac952b1``
+------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of ``ac952b1`` with an empty
+``build/`` and the lock beside it. The flow ran from synthesis to the filled GDS with its ECO in
+20 minutes, and its DEF came out byte for byte as that of ``b7cdd9a``'s build. The run took 236
+minutes in all, the DRC's 12,923 s of it, with every rule of the kit's decks, the extra rules
+included::
+
+  PASS  drc          3 of 3 items passed, 12923 s
+  PASS  lvs          28 of 28 items passed, 5814 s
+  PASS  slack        63 of 63 items passed, 1593 s
+  OPEN  electrical   19 of 28 items passed, 1589 s
+  SIGNOFF OPEN brg (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+  make signoff: the sign-off command and every project check passed (see its verdict above)
+
+The only open check is ``electrical``, on the nine capacitance items of the 16 data pads that
+``signoff/pending`` lists. The run wrote its 18 figures to ``runs/signoff.csv``, and they came out
+equal to those that the record run of ``b7cdd9a`` had written, so the file did not change. The
+figures, the mutant survivors (the same five) and the DRC's 1,016 uncounted Pad.fR markers inside
+the bond pads' black boxes are as in the runs of ``b7cdd9a`` above. Every project check passed
+on the same layout, with EM and IR against this run's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan targets, spare groups
+     - pass: utilization 54.5%, 989 spare cells in 43 groups (0.31%), 86 spare registers out of
+       the chains, every planted fault found
+   * - Scan shift, four-state reset, MBIST
+     - pass: 8 chains and 1,404 cycles; 9 outputs known; no SRAM failed
+   * - Core clock insertion and trunk width
+     - pass: worst 2.096 ns of 3.5 ns; 3,835 segments, none narrow
+   * - Supply EM and static IR, 1.25 times the workload's power
+     - pass: worst grid wire 44.0% of the derated limit (VSS, Metal1), vias 4.5%, pads 5.8%;
+       VDD 0.272%, VSS 0.216%
+   * - Routed ECO on a spare group with all inputs on one tie
+     - pass: the stage ran through
+
+``make check-eco-spares`` with the net check and ``make check-eco-decaps`` came in ``9c9c5ca``,
+after this run. Both ran on the same routed database in the working tree and passed (record
+*Decap cells and spare groups of release 2.0*).
+
+``signoff run signoff/brg.toml --release -j 6 --out build/signoff/release`` ran on the same
+build beside it. Its first start was ended by the out-of-memory killer after 56 minutes, when a
+run of ``make signoff-1.1`` was started beside the two. That run was stopped, and the release run
+started again and took 99 minutes. Its verdict was SIGNOFF FAIL, as it must be while the data
+pads' row stands: 29 checks passed, among them DRC (the main deck, since the command leaves the
+extra rules out of a release of over 10,000 cells), LVS and record, which now compared every
+figure with 2.0's and passed 20 of 20, and ``electrical`` failed on the listed data pads alone::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL brg (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` and ``make power-reports`` were rebuilt from the same build after the whole run.
+
+``make signoff-1.1`` has still not run as a whole. The two earlier attempts were stopped to free
+memory, and one whole run of it takes about two and a half hours beside nothing else.

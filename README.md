@@ -11,30 +11,31 @@ ring and instantiates `brg_core`, which holds 11 SRAMs.
 ## Targets and results
 
 Each figure names the run and commit that made it; the records are in `runs/`. They come from
-the sign-off runs of release 2.0 (`b7cdd9a`) on the build of its clean clone: the release run of
-every check, and the project checks of `make signoff` (`runs/signoff.rst`, section Release 2.0).
-The RTL is frozen at `49fe846`.
+the whole `make signoff SIGNOFF_ARGS=--record` of release 2.0 (`ac952b1`) on a clean clone with
+an empty `build/`, with the sign-off command and every project check, and the release run on the
+same build (`runs/signoff.rst`, section Release 2.0: whole sign-off of ac952b1). The layout is
+byte for byte that of `b7cdd9a`, whose runs gave the same figures. The RTL is frozen at `49fe846`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Read stream payload at the USB port | at least 185 MB/s | 193.8 MB/s | release run (bench), `b7cdd9a` |
-| Write stream payload at the USB port | at least 185 MB/s | 192.7 MB/s | release run (bench), `b7cdd9a` |
-| XFER_RDY to Write Ready, free pipes | at most 9 core cycles | 6 cycles (148.8 ns pin to pin) | release run (bench), `b7cdd9a` |
-| Setup and hold, every mode and corner | slack at least 0 | setup +0.230 ns (shift, reset recovery; func +0.860), hold +0.057 ns (fast) | release run, `b7cdd9a` |
-| Core clock insertion from the pad | at most 3.5 ns | 2.096 ns (slow, extracted) | `make signoff` (`check-clock`), `b7cdd9a` |
-| Core clock trunk width | at least twice minimum | none narrow: 3,835 segments, 4 router patches inside wide metal | `make signoff` (`check-clock`), `b7cdd9a` |
-| Static IR drop, 1.25 times workload power | 2% per rail | VDD 0.272% (3.26 mV), VSS 0.216% (2.60 mV) | `check-ir` on the release run, `b7cdd9a` |
-| Supply EM, 1.25 times workload power | under 60% of the LEF's DC limits | worst 44.0% of the derated limit (VSS, Metal1); vias 4.5%, pads 5.8% | `check-em` on the release run, `b7cdd9a` |
-| Memory BIST on the final netlist | passes on every SRAM | passes; a stuck SRAM bit is caught | `make signoff` (`check-bist`), release run (gatesim), `b7cdd9a` |
-| Scan shift through every chain, routed netlist | passes | 8 chains, 1,404 cycles | `make signoff` (`check-scan`), `b7cdd9a` |
-| Control outputs known after reset, four states | none unknown | 9 outputs known | `make signoff` (`check-xreset`), `b7cdd9a` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 17 of 20 | release run, `b7cdd9a` |
-| Cells after synthesis | at most 62,000 (twice the estimate of about 31,000 placed) | 49,473 by sign-off's count at 48 slots; 67,582 placed, 989 of them spare cells, besides 147,975 decaps | release run, `b7cdd9a` |
-| Die area | at most 8,341,000 um2 | 8,340,544 um2 (2,888 um square, fixed) | release run, `b7cdd9a` |
-| Placed utilization | 52% at the floorplan | 51.9% at the floorplan, 54.5% placed; spares 0.31%, decaps 37.5%, fillers 4.3% beside it | `make signoff` (`check-floorplan`), `b7cdd9a` |
-| KLayout DRC and LVS with seal ring and fill | none | DRC (main deck; the extra rules not run) and LVS pass; 1,016 Pad.fR markers where the kit's bond pad meets its I/O cell left out by sign-off | release run, `b7cdd9a` |
-| Data pads' load within their tables | 10 pF board load | **missed**: 10.29 pF against tables that end at 10 pF | release run, `b7cdd9a` |
-| Decap budget (specification, section Decoupling) | 9.74 nF | **short**: 4.60 nF inserted (estimate), all the free rows hold | decap stage, `b7cdd9a` |
+| Read stream payload at the USB port | at least 185 MB/s | 193.8 MB/s | `make signoff` (bench), `ac952b1` |
+| Write stream payload at the USB port | at least 185 MB/s | 192.7 MB/s | `make signoff` (bench), `ac952b1` |
+| XFER_RDY to Write Ready, free pipes | at most 9 core cycles | 6 cycles (148.8 ns pin to pin) | `make signoff` (bench), `ac952b1` |
+| Setup and hold, every mode and corner | slack at least 0 | setup +0.230 ns (shift, reset recovery; func +0.860), hold +0.057 ns (fast) | `make signoff`, `ac952b1` |
+| Core clock insertion from the pad | at most 3.5 ns | 2.096 ns (slow, extracted) | `make signoff` (`check-clock`), `ac952b1` |
+| Core clock trunk width | at least twice minimum | none narrow: 3,835 segments, 4 router patches inside wide metal | `make signoff` (`check-clock`), `ac952b1` |
+| Static IR drop, 1.25 times workload power | 2% per rail | VDD 0.272% (3.26 mV), VSS 0.216% (2.60 mV) | `make signoff` (`check-ir`), `ac952b1` |
+| Supply EM, 1.25 times workload power | under 60% of the LEF's DC limits | worst 44.0% of the derated limit (VSS, Metal1); vias 4.5%, pads 5.8% | `make signoff` (`check-em`), `ac952b1` |
+| Memory BIST on the final netlist | passes on every SRAM | passes; a stuck SRAM bit is caught | `make signoff` (`check-bist`, gatesim), `ac952b1` |
+| Scan shift through every chain, routed netlist | passes | 8 chains, 1,404 cycles | `make signoff` (`check-scan`), `ac952b1` |
+| Control outputs known after reset, four states | none unknown | 9 outputs known | `make signoff` (`check-xreset`), `ac952b1` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 17 of 20 | `make signoff`, `ac952b1` |
+| Cells after synthesis | at most 62,000 (twice the estimate of about 31,000 placed) | 49,473 by sign-off's count at 48 slots; 67,582 placed, 989 of them spare cells, besides 147,975 decaps | `make signoff`, `ac952b1` |
+| Die area | at most 8,341,000 um2 | 8,340,544 um2 (2,888 um square, fixed) | `make signoff`, `ac952b1` |
+| Placed utilization | 52% at the floorplan | 51.9% at the floorplan, 54.5% placed; spares 0.31%, decaps 37.5%, fillers 4.3% beside it | `make signoff` (`check-floorplan`), `ac952b1` |
+| KLayout DRC and LVS with seal ring and fill | none | DRC (every rule, the extra rules included) and LVS pass; 1,016 Pad.fR markers where the kit's bond pad meets its I/O cell left out by sign-off | `make signoff`, `ac952b1` |
+| Data pads' load within their tables | 10 pF board load | **missed**: 10.29 pF against tables that end at 10 pF | `make signoff`, `ac952b1` |
+| Decap budget (specification, section Decoupling) | 9.74 nF | **short**: 4.60 nF inserted (estimate), all the free rows hold | decap stage, `ac952b1` |
 
 The size is larger than the plan's estimate because the six crossing FIFOs keep their words in
 flip-flops (about 14,000 cells) and the per-slot tables do too; the specification's sections Units
@@ -75,22 +76,20 @@ removed, resized or moved. Its frozen and logic groups passed on 1.1 (`runs/froz
 Where the command's frozen check judges what the project's base-layer comparison judged, its
 verdict stands: the netlist comparison was removed, and `make check-base-layers` now compares
 only the GDS layers below Metal1 of 1.1 and 1.0, which no database holds (cell layouts, seal
-ring, fill). `make signoff-1.1` runs both; it has not been run as a whole.
+ring, fill). `make signoff-1.1` runs both; it has not been run as a whole, since its run was
+stopped twice to free memory for the release runs.
 
-**The chip is not signed off.** The whole `make signoff SIGNOFF_ARGS=--record` of release 2.0
-(`b7cdd9a`) was started from a clean clone with an empty `build/`, but the machine's
-out-of-memory killer ended its sign-off run after 22 minutes, while three other runs shared the
-memory, and a second whole run, with the DRC's two-hour extra rules, could not end within the
-session. That run is still to be made. On the same build, `signoff run signoff/brg.toml
---release` ran every check: 28 passed, among them DRC (the main deck, without the extra rules)
-and LVS with all 147,975 decaps, slack in every mode and corner, and IR. It ended SIGNOFF FAIL on
-the data pads' listed capacitance and on two recorded figures (setup slack and wire length),
-which it compared with 1.1's `runs/signoff.csv`, since the file was not yet renewed. A record
-run of every check but DRC and LVS on the same build then renewed the file (26 passed, the data
-pads open). Every
-project check of `make signoff` passed on the layout, EM and IR against the release run's
-reports (`runs/signoff.rst`, section Release 2.0). `make handoff` and `make power-reports` were
-rebuilt for 2.0 on the same build.
+**The chip is not signed off**, since the data pads' row of `signoff/pending` stands. Release
+2.0 is `ac952b1`. Its whole `make signoff SIGNOFF_ARGS=--record`, from a clean clone with an
+empty `build/`, ended SIGNOFF OPEN with 28 checks passed, among them DRC with every rule of the
+kit's decks and all 147,975 decaps, LVS, and slack in every mode and corner, and only
+`electrical` open on the listed data pads. Every project check passed on the same layout, and
+the recorded figures equal those in `runs/signoff.csv`. `signoff run signoff/brg.toml --release`
+on the same build passed 29 checks, record among them, and failed only `electrical` on the same
+listed pads, as a release run must while a pending row stands. `make handoff` and
+`make power-reports` were rebuilt from that build (`runs/signoff.rst`, section Release 2.0:
+whole sign-off of ac952b1). The routed ECO's cases, with the net check and the decap removal
+case of `9c9c5ca`, passed on the same routed database.
 
 Two rows of `signoff/pending` stand for release 2.0:
 
@@ -133,12 +132,14 @@ the supply-strap step that routes signal wires out of a strap's way has not run 
 since none was in the way; the router's own check leaves one marker on the 2.0 layout, a strap
 piece of `u_pad_vdd_west_1` that runs 0.78 um into the pad's abstract, which sign-off's routing
 check and DRC pass; the decap stage ranks its regions by a drop map at default activity; the
-routed ECO's decap removal step has removed none, so it has not been seen to work on a real
-overlap; the spare-tie case of the ECO shows that the stage runs through, not that the rewired
-net routes; `make signoff-1.1` has not been run as a whole; the worst supply wire rose from
-22.9% to 44.0% of the derated limit with 2.0's placement, and the rise was not traced; and simultaneous switching, IOVDD
-and IOVSS drop and EM, and dynamic drop were not analysed (`doc/integration.rst`, section
-Supplies).
+routed ECO's decap removal step removed none in the layout, and is seen at work only in its
+planted case, where one buffer on a decap also left the repairs' later cells unlegalized; the
+ECO cases' net check joins shapes by their boxes and judges no spacing; `make signoff-1.1` has
+not been run as a whole; the worst supply wire's EM figure rose from 22.9% to 44.0% of the
+derated limit in 2.0 because the grid model takes each decap's pin shapes for a jumper along
+the rail, so the figure is pessimistic, and the grid was not solved without that
+(`runs/ir_em.rst`); and simultaneous switching, IOVDD and IOVSS drop and EM, and dynamic drop
+were not analysed (`doc/integration.rst`, section Supplies).
 
 ## Required tools
 
