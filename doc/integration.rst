@@ -108,6 +108,12 @@ them with ``get_cells spare_*``. A fix moves the inputs it needs off their tie
 net, which leaves the others tied. The cells are fixed and ``dont_touch`` in
 the database, so an ECO script must lift that on the cells it uses.
 
+The routed ECO stage keeps the decaps fixed. Where a new cell lands on decaps,
+the stage removes them and reports how many. ``make check-eco-spares`` and
+``make check-eco-decaps`` run the stage on a spare group rewired onto one tie
+and on a buffer placed over a decap, and check that the touched nets are routed
+to every pin. They serve as a starting point for the next ECO's script.
+
 The table is generated from the routed database by ``make spare-list``, and
 ``make handoff`` fails while it differs from the layout. The place is the
 centre of the group's cells in die coordinates.
