@@ -84,7 +84,8 @@
       "+test=reset_pin +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=reset_soft +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_all +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=regs"
+      "+test=regs",
+      "+test=sas_start"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,6 +36,7 @@ module brg_core #(
 
   // Resets
   logic [2:0] soft_req;
+  logic       sas_start;
   logic [2:0] soft_active;
   logic       usb_rst_n;
   logic       sas_rst_n;
@@ -90,6 +91,7 @@ module brg_core #(
     .spi_mosi       (spi_mosi),
     .spi_miso       (spi_miso),
     .soft_req       (soft_req),
+    .sas_start      (sas_start),
     .soft_active    (soft_active),
     .group_in_reset ({~core_cmd_rst_n, sas_side_busy, usb_side_busy}),
     .recovery       (recovery),
@@ -668,6 +670,7 @@ module brg_core #(
     .test_mode        (test_mode),
     .usb_side_busy    (usb_side_busy),
     .sas_side_busy    (sas_side_busy),
+    .sas_start        (sas_start),
     .iu_valid         (iu_valid),
     .iu_ready         (iu_ready),
     .iu_tmf           (iu_tmf),

@@ -3,6 +3,8 @@
 // frame, and falling edges shift the read value out on MISO. The read value is
 // taken once the command byte is in, and a write lands when the 40th bit arrives,
 // so a shorter frame changes nothing.
+// Release 2.1: CONTROL bit 3, SAS_START, holds nexus recovery after rst_n_i until
+// software sets it, by writing 1 to it or to SAS_RESET or CORE_RESET.
 module spi_regs #(
   parameter int DISCARD_SOURCES = 2
 ) (
@@ -13,6 +15,7 @@ module spi_regs #(
   input  logic         spi_mosi,
   output logic         spi_miso,
   output logic [2:0]   soft_req,
+  output logic         sas_start,
   input  logic [2:0]   soft_active,
   input  logic [2:0]   group_in_reset,
   input  logic [7:0]   recovery,
@@ -70,6 +73,7 @@ module spi_regs #(
   logic [31:0] crc_count;
   logic [31:0] discard_count;
   logic [2:0]  soft_pulse;
+  logic        sas_start_bit;
   logic [31:0] discards;
 
   // Pad synchronizers
@@ -161,7 +165,10 @@ module spi_regs #(
     read_value = '0;
     case (address)
       ADDR_ID: read_value = CHIP_ID;
-      ADDR_CONTROL: read_value[2:0] = soft_active;
+      ADDR_CONTROL: begin
+        read_value[2:0] = soft_active;
+        read_value[3]   = sas_start_bit;
+      end
       ADDR_STATUS: begin
         read_value[2:0]   = group_in_reset;
         read_value[15:8]  = recovery;
@@ -210,7 +217,18 @@ module spi_regs #(
     end
   end
 
-  assign soft_req = soft_pulse;
+  // SAS_START: set by a write of 1 to bit 3, SAS_RESET (bit 1) or CORE_RESET (bit 2);
+  // writing 0 has no effect, and only rst_n_i clears it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sas_start_bit <= 1'b0;
+    end else if (write_strobe & (address == ADDR_CONTROL) & (|write_data[3:1])) begin
+      sas_start_bit <= 1'b1;
+    end
+  end
+
+  assign soft_req  = soft_pulse;
+  assign sas_start = sas_start_bit;
   assign own_addr = own;
 
   for (genvar index = 0; index < 8; index++) begin : g_target

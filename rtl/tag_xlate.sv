@@ -13,6 +13,7 @@ module tag_xlate #(
   input  logic         test_mode,
   input  logic         usb_side_busy,
   input  logic         sas_side_busy,
+  input  logic         sas_start,
 
   input  logic         iu_valid,
   output logic         iu_ready,
@@ -1339,7 +1340,9 @@ module tag_xlate #(
     .index   (abort_index)
   );
 
-  assign cf_open        = !cf_valid && !cf_reserved && sas_up;
+  // Release 2.1: no frame is loaded until SAS_START is set, so nexus recovery waits
+  // before its first CLEAR and commands wait in their slots
+  assign cf_open        = !cf_valid && !cf_reserved && sas_up && sas_start;
   assign cf_load_clear  = cf_open && clear_found;
   assign cf_load_itnr   = cf_open && !clear_found && itnr_found;
   assign cf_load_abort  = cf_open && !clear_found && !itnr_found && abort_found;

@@ -30,6 +30,16 @@ package brg_ref_model_pkg;
     bit recovering[TARGETS];
     brg_cmd ended[TARGETS][$];
 
+    // SAS_START holds the first recovery after rst_n_i. A write of 1 to it, to
+    // SAS_RESET or to CORE_RESET sets it, and only rst_n_i clears it. While it is
+    // clear the bridge sends nothing to the SAS device.
+    bit sas_start;
+
+    // A register write as the bridge takes it, at the 40th bit of its frame
+    function void register_write(bit [6:0] address, bit [31:0] value);
+      if (address == REG_CONTROL && (value & (SAS_START | SAS_RESET | CORE_RESET)) != 0) sas_start = 1;
+    endfunction
+
     function bit lun_ok(brg_cmd c);
       if (c.lun[0] != 0 || c.lun[1] > 7) return 0;
       for (int i = 2; i < 8; i++) if (c.lun[i] != 0) return 0;
@@ -248,6 +258,7 @@ package brg_ref_model_pkg;
       end
       sense_records = 0;
       if (pin) begin
+        sas_start = 0;
         cmd_count = 0;
         tsf_count = 0;
         crc_count = 0;

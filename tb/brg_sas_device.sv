@@ -23,6 +23,8 @@ package brg_sas_device_pkg;
     int rx_target;
     bit [31:0] rx_words[$];
     bit cut_allowed;
+    int unsigned rx_count;
+    bit hold_broken;
 
     // While set, a target whose read waits for its first grant may see at
     // most GRANT_PASS_LIMIT first grants of other targets' reads go ahead
@@ -90,6 +92,17 @@ package brg_sas_device_pkg;
 
     // One word from sas_tx
     function void rx_word(bit [1:0] ctl, bit [31:0] word, realtime now);
+      if (ctl != CTL_IDLE) rx_count++;
+
+      // One failure per held recovery
+      if (ctl != CTL_IDLE && !refm.sas_start && !hold_broken) begin
+        hold_broken = 1;
+        if (ctl != CTL_FIRST) fail($sformatf("SAS transmit word %08h (ctl %b) while SAS_START is clear", word, ctl));
+        else if (word[31:28] == DK_CLEAR) fail($sformatf("CLEAR to target %0d while SAS_START is clear", word[26:24]));
+        else if (word[31:28] == DK_GRANT) fail($sformatf("GRANT to target %0d while SAS_START is clear", word[26:24]));
+        else fail($sformatf("frame to target %0d while SAS_START is clear", word[26:24]));
+      end
+
       case (ctl)
         CTL_IDLE: ;
         CTL_FIRST: begin
@@ -227,6 +240,7 @@ package brg_sas_device_pkg;
     function void reset_notice(real grace_ns, bit pin, bit cuts_transmit);
       foreach (targets[t]) targets[t].reset_notice(grace_ns, pin);
       if (cuts_transmit) cut_allowed = 1;
+      if (pin) hold_broken = 0;
     endfunction
 
     function bit busy();

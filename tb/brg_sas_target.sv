@@ -25,6 +25,8 @@ package brg_sas_target_pkg;
     bit hold_recovery;
     bit recovery_reply_held;
     bit clear_seen;
+    realtime clear_ns;
+    realtime recovered_ns;
     realtime reset_ns;
     real command_grace_ns;
 
@@ -236,6 +238,7 @@ package brg_sas_target_pkg;
           read_live = null;
           read_ended = 0;
           recovery_needed = 0;
+          recovered_ns = now;
           if (hold_recovery) recovery_reply_held = 1;
           else task_response(RC_COMPLETE, ITNR_TAG);
         end
@@ -334,6 +337,7 @@ package brg_sas_target_pkg;
       grants = 0;
       grant_wanted = 0;
       read_ended = 0;
+      clear_ns = $realtime;
       if (recovery_needed) clear_seen = 1;
     endfunction
 

@@ -116,6 +116,8 @@ module brg_tb;
         #(core_phase);
         forever begin
           core_clk = 1;
+          core_period_ns = $realtime - core_rise_ns;
+          core_rise_ns = $realtime;
           #(core_half);
           core_clk = 0;
           #(core_half);

@@ -47,6 +47,7 @@ package brg_tb_pkg;
   localparam bit [31:0] USB_RESET = 32'h1;
   localparam bit [31:0] SAS_RESET = 32'h2;
   localparam bit [31:0] CORE_RESET = 32'h4;
+  localparam bit [31:0] SAS_START = 32'h8;
 
   // UAS information units
   localparam bit [7:0] IU_COMMAND = 8'h01;
@@ -138,6 +139,8 @@ package brg_tb_pkg;
   realtime sas_open_ns;
   bit sas_wait_ready;
   realtime clocks_running_ns;
+  realtime core_rise_ns;
+  real core_period_ns;
   int sas_tx_rdy_drop_percent;
   bit sas_hold_paused;
   bit sas_paused_seen;

@@ -30,11 +30,13 @@ module spi_master_model (
   endfunction
 
   // One frame of the given number of bits; bits beyond 40 are zero. Frames
-  // are sent by one process, so callers only hand over a request.
+  // are sent by one process, so callers only hand over a request, which may
+  // name the time at which CS falls.
   bit request;
   bit [7:0] request_command;
   bit [31:0] request_data;
   int request_bits;
+  realtime request_start_ns;
   bit [31:0] answer;
 
   initial begin
@@ -42,6 +44,10 @@ module spi_master_model (
     bit [31:0] value;
     forever begin
       while (!request) #(10.0);
+      if (request_start_ns > 0) begin
+        if (request_start_ns < $realtime) fail($sformatf("SPI frame due at %0.1f ns starts late", request_start_ns));
+        else #(request_start_ns - $realtime);
+      end
       out_bits = {request_command, request_data};
       value = 0;
       check_miso("before the frame");
@@ -72,12 +78,14 @@ module spi_master_model (
     end
   end
 
-  task automatic frame(input bit [7:0] command, input bit [31:0] data, input int bits, output bit [31:0] value);
+  task automatic frame(input bit [7:0] command, input bit [31:0] data, input int bits, output bit [31:0] value,
+                       input realtime start_ns = 0);
     while (busy) #(50.0);
     busy = 1;
     request_command = command;
     request_data = data;
     request_bits = bits;
+    request_start_ns = start_ns;
     request = 1;
     while (request) #(10.0);
     value = answer;
@@ -91,5 +99,11 @@ module spi_master_model (
   task automatic write(input bit [6:0] address, input bit [31:0] value);
     bit [31:0] unused;
     frame({1'b1, address}, value, 40, unused);
+  endtask
+
+  // A write whose 40th rising SCK edge comes at edge_ns
+  task automatic write_at(input bit [6:0] address, input bit [31:0] value, input realtime edge_ns);
+    bit [31:0] unused;
+    frame({1'b1, address}, value, 40, unused, edge_ns - 79 * half_ns);
   endtask
 endmodule
