@@ -224,7 +224,8 @@ Flags
 ``usb_flag_i[p]`` is active high and is updated after every rising edge. For
 an out pipe (0 and 3) it means that at least 2 words are in the pipe after the
 pops of that edge. For an in pipe (1 and 2) it means room for at least 2 more
-words after the pushes of that edge. The bridge pops from or pushes to a pipe
+words after the pushes of that edge. The controller adds words to pipes 0 and
+3 in whole 32-bit words, both bus words at one edge. The bridge pops from or pushes to a pipe
 in a cycle only if the flag that it sampled at the previous edge was 1. At one
 access per cycle this never underflows or overflows a pipe.
 
@@ -381,10 +382,10 @@ IUs to the host (pipe 1)
      - Words
      - Contents
    * - Sense
-     - 4 + ceil(length / 4)
+     - 4 + length / 4
      - w0 = {03h, 00h, tag}, w1 = {0000h (status qualifier), status, 00h},
-       w2 = 0, w3 = {0000h, length}, then the sense data, the last word
-       padded with zero bytes. Length is 0 to 32 bytes
+       w2 = 0, w3 = {0000h, length}, then the sense data. Length is a
+       multiple of 4, 0 to 32 bytes
    * - Response
      - 2
      - w0 = {04h, 00h, tag}, w1 = {000000h (additional response information),
@@ -499,7 +500,7 @@ that holds the data-in pipe may use every slot not granted to or held by other
 targets. Every other target may hold at most one granted or staged slot, and
 all other targets together at most 6 of the 8. Free slots go to the other
 targets round robin, so a read that waits for its first grant is passed by at
-most one grant of each other target. After a read's RESPONSE, the
+most one grant of each other target that does not hold the data-in pipe. After a read's RESPONSE, the
 unused grants of its target are cancelled with CLEAR(*t*), sent before any
 later COMMAND frame to *t*, and their slots are returned. The same holds after
 the RESPONSE to an ABORT TASK of a read.
@@ -509,6 +510,11 @@ until the RESPONSE to its ABORT TASK, and so does a target in nexus recovery.
 Its DATA frames are discarded, but without grants they would hold back the
 target's later RESPONSE. An aborting read still counts as the target's issued
 data-in candidate until then.
+
+A DATA frame that the device started before the CLEAR of a nexus recovery
+reached it still arrives, and takes the slot of the next GRANT to that target.
+Until the CLEAR that ends the recovery, the device may therefore hold one
+grant of that target more than the quota.
 
 A read that ends early on a 1,024-byte boundary leaves no partial packet, so
 the closing pktend commits nothing. The host ends its data-in transfer when it
@@ -707,7 +713,10 @@ A binding ends on the command's RESPONSE, never on a length count.
 
 For a read, once every staged frame has streamed, the bridge strobes
 ``usb_pktend_n_o`` on pipe 2, which commits a short last packet and does
-nothing on a packet boundary. It then sends the Sense IU.
+nothing on a packet boundary. It then sends the Sense IU. A read that moves no
+data after its Read Ready IU, because it ends, is aborted or is reset first,
+leaves an empty transfer. The host ends that transfer on the read's Sense IU,
+on the Response IU of its abort, or when software resets the bridge.
 
 For a write, the bridge strobes the data-out pktend, which ends the host's
 transfer and discards any words that the target did not ask for. It discards
@@ -735,7 +744,7 @@ for overlap. A bad LUN gives Response IU 09h, as for a command.
      - Response IU 04h
    * - A function already pending for the target
      - Response IU 05h. The pending one continues
-   * - Managed tag not outstanding
+   * - Managed tag not outstanding at that LUN
      - Response IU 00h at once
    * - Managed command waiting (never issued)
      - Freed at once, Response IU 00h, no TASK frame
@@ -773,6 +782,12 @@ DISCARD_COUNT. The bridge discards a frame with:
 * a length that is not whole words
 * a RESPONSE with datapres 3, with a sense or response data length of 1,024
   bytes or more, or with datapres 1 and a response data length of 0
+* a RESPONSE whose sense data length is not a multiple of 4
+
+Broken framing (a frame cut short by the next descriptor, a frame shorter than
+its header, words outside a frame) is dropped word by word, and the port
+resumes at the next descriptor. How many of these words DISCARD_COUNT counts
+is free.
 
 Registers
 ---------
@@ -929,8 +944,11 @@ slots to a target in recovery, one at a time within the quota, because a
 DATA frame of an old command can stand ahead of that RESPONSE in the target's
 order and would otherwise hold it back for ever. Such frames are discarded. While a target is in recovery,
 new commands to it are accepted and wait in their slots, and their COMMAND
-frames go out after the recovery. Frames from it are discarded. Recovery
-starts once the sas side and the core units facing it are out of reset. It
+frames go out after the recovery. Frames from it are discarded. A RESPONSE on
+tag 33 that arrives after the recovery has queued its I_T NEXUS RESET ends
+that recovery, even if it answers an earlier recovery's I_T NEXUS RESET. A
+later one is discarded. The target still receives the later I_T NEXUS RESET
+before any new COMMAND frame. Recovery starts once the sas side and the core units facing it are out of reset. It
 builds its frames with OWN_ADDR and TARGET_ADDR as they are at that time.
 
 In release 2.1, SAS_START (CONTROL bit 3) holds the first recovery after
@@ -946,7 +964,10 @@ soft reset runs at once. In release 2.0 recovery runs at once after
 *Hoddesdonite-BRG integration notes* for the start-up sequences of both).
 
 No port accepts a transfer while the logic behind it is in reset, and a port
-stays closed until both sides of its crossing FIFOs are out of reset. The
+stays closed until both sides of its crossing FIFOs are out of reset.
+The controller is not reset with the bridge. Software empties its four pipes
+while a USB, core or chip reset is active, because the bridge reads whatever
+is left in them afterwards as new IUs and data. The
 first cycle after a reset ends is a normal cycle, and a flag or word presented
 in it is taken.
 
@@ -987,7 +1008,7 @@ open. Scan capture is ``test_mode_i`` = 1 with ``scan_en_i`` = 0.
 When ``bist_mode_i`` = 1 (with ``test_mode_i`` = 0) while ``rst_n_i`` is
 released, the memory BIST runs March C- once on all 11 SRAMs at core speed
 through their BIST ports. It then sets BIST.done and the fail bits, which hold
-until the next ``rst_n_i``. While ``bist_mode_i`` = 1 the USB and SAS ports
+until the next ``rst_n_i`` or CORE_RESET. While ``bist_mode_i`` = 1 the USB and SAS ports
 stay closed as in reset, and SPI works.
 
 Requests that meet
@@ -1055,6 +1076,11 @@ Two XFER_RDYs from different targets
    the other is bound when the first binding has ended. The choice is free.
    The 9-cycle bound applies only to a Write Ready sent while the pipes are
    free.
+
+A Command IU against a SAS reset
+   A Command IU that the bridge has read but not yet given a slot when a SAS
+   reset starts is either ended by the reset or accepted after it to wait for
+   recovery. Which is free.
 
 Commands to a target in recovery
    They are accepted and wait in their slots with their CDBs in records, and

@@ -760,8 +760,8 @@ sas_clk, 5.3 us at 50 MHz.
 
 The SAS bus is the ceiling. The goal is 95.8% of it, and the remaining 8 MB/s
 cover the COMMAND frames, the drives' XFER_RDY round trips, the status IUs
-and the turnarounds on the USB bus. The testbench measures the goal in a sustained
-read stream and a sustained write stream.
+and the turnarounds on the USB bus. The testbench measures the goal in sustained reads
+and in sustained writes of 32 KB or more per command, to one to eight targets.
 
 IR drop
 ~~~~~~~
