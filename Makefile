@@ -16,43 +16,32 @@ include tests/unit.mk
 include model/model.mk
 include handoff.mk
 -include tb/bench.mk
-include eco/eco.mk
 
-SIGNOFF_CONFIG := signoff/brg_2_1.toml
-SIGNOFF_CONFIG_2_0 := signoff/brg.toml
+SIGNOFF_CONFIG := signoff/brg.toml
 SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := all
-.PHONY: all ci signoff-ci signoff-ci-2.1 signoff-early signoff decap-capacitance release-2.0 release-2.1
+.PHONY: all ci signoff-ci signoff-early signoff decap-capacitance
 
-all: unit sim place check-floorplan equivalence signoff-early gds release-1.1 release-1.0 picture-routed \
-    sim-2.1 route-2.1 equivalence-2.1 picture-eco-2.1
+all: unit sim place check-floorplan equivalence signoff-early gds picture-routed
 
-# Releases: 2.0 and the ECO of 2.1 on its filled database; 1.1 and 1.0 in a folder of their own
-release-2.0: gds
-release-2.1: route-2.1
-
-# The specification's checks of the sources: lock, design record, bench and mutants of release 2.0
+# The specification's checks of the sources: lock, design record, bench and mutants
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG_2_0) -j 8 --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
-
-# Release 2.1's design record and patched bench, on the copies that its patches make
-signoff-ci-2.1: eco-sources
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only design,bench --out build/signoff/ci_2_1
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only $(SIGNOFF_CI_GROUPS) --out build/signoff/ci
 
 # Constraints and taps of the placed design
 signoff-early: $(BRG_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(BRG_BUILD)/placed.def
 
-# The whole sign-off of release 2.1: the flow to 2.0's routed, filled GDS, the ECO on it, the
-# sign-off command on 2.1, then the project's own checks on 2.1's layout and that run's reports.
+# The whole sign-off: the flow to the routed, filled GDS, the sign-off command, then the project's
+# own checks on the layout and that run's reports.
 # Every step runs even when one before it failed, and the target fails if any of them did.
-SIGNOFF_OUT := build/signoff/brg_2_1
+SIGNOFF_OUT := build/signoff/brg
 SIGNOFF_ARGS ?=
 signoff_steps := check-floorplan check-scan check-xreset check-clock check-em check-ir check-bist check-eco-spares \
-    check-eco-decaps equivalence-2.1 equivalence-2.1-fault check-eco-ties check-base-layers-2.1
+    check-eco-decaps equivalence check-equivalence-fault
 
-signoff: route route-2.1 synth-2.1 eco-sources
+signoff: route
 	@failed=; \
 	echo "== signoff run $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
@@ -66,7 +55,7 @@ signoff: route route-2.1 synth-2.1 eco-sources
 # What continuous integration runs, in order; each step stops the run when it fails
 ci:
 	@passed=0; failed=0; \
-	for step in unit signoff-ci signoff-ci-2.1 place check-floorplan check-flow-faults equivalence signoff-early; do \
+	for step in unit signoff-ci place check-floorplan check-flow-faults equivalence signoff-early; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); echo "ci: step $$step failed"; break; fi; \

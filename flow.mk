@@ -5,18 +5,9 @@ ifndef TOOLS_MK
 include tools/tools.mk
 endif
 
-# Release: 2.0 builds in build/brg, and 1.1 (with 1.0 inside it) in build/brg_1_1. The release
-# enters every stage's command line, and so its stamp.
-BRG_RELEASE ?= 2.0
-ifeq ($(BRG_RELEASE),2.0)
 BRG_BUILD ?= build/brg
-else ifeq ($(BRG_RELEASE),1.1)
-BRG_BUILD ?= build/brg_1_1
-else
-$(error BRG_RELEASE is $(BRG_RELEASE), where 2.0 or 1.1 is built)
-endif
 BRG_RTL ?= $(sort $(wildcard rtl/*.sv))
-export BRG_BUILD BRG_RTL BRG_RELEASE
+export BRG_BUILD BRG_RTL
 
 # The functional constraints, which every stage times with, and the sign-off command's port budget
 # procedures that they source
@@ -51,17 +42,17 @@ stamp = $(BRG_STAMPS)/$(1)
 
 .PHONY: FORCE synth floorplan global-place place cts picture picture-cts reference \
     check-floorplan check-flow-faults equivalence check-equivalence-fault early check-eco-spares check-eco-decaps \
-    global-route detail-route eco supply-straps spares decap fill gds route picture-routed picture-spare release-1.0 release-1.1 probe-pad-straps
+    global-route detail-route eco spares decap fill gds route picture-routed picture-spare probe-pad-straps
 FORCE:
 
 $(BRG_BUILD) $(BRG_STAMPS):
 	mkdir -p $@
 
 # Stages and their inputs
-synth_command := BRG_RELEASE=$(BRG_RELEASE) $(SYNTHESIZE)
-stage_command = BRG_RELEASE=$(BRG_RELEASE) $(PLACE_ROUTE) flow/$(1).tcl
+synth_command := $(SYNTHESIZE)
+stage_command = $(PLACE_ROUTE) flow/$(1).tcl
 
-# A stage of release 2.0 that starts from another checkpoint than in 1.1, $(2), after script $(1)
+# A stage that starts from another checkpoint than the one numbered before it, $(2), after script $(1)
 stage_from = BRG_FROM=$(2) $(call stage_command,$(1))
 
 $(eval $(call stamp_rule,synth,$(BRG_RTL) tools/synth.tcl flow/settings/kit.tcl $(flow_sdc),$(synth_command)))
@@ -70,35 +61,19 @@ $(eval $(call stamp_rule,2_macros,$(BRG_BUILD)/1_floorplan.odb $(call stage_inpu
 $(eval $(call stamp_rule,3_keepout,$(BRG_BUILD)/2_macros.odb $(call stage_inputs,keepout),$(call stage_command,keepout)))
 $(eval $(call stamp_rule,4_power,$(BRG_BUILD)/3_keepout.odb $(call stage_inputs,power),$(call stage_command,power)))
 $(eval $(call stamp_rule,5_scan,$(BRG_BUILD)/4_power.odb $(call stage_inputs,scan_swap),$(call stage_command,scan_swap)))
-ifeq ($(BRG_RELEASE),2.0)
 global_place_command := $(call stage_from,global_place,5_spares)
 detail_route_command := $(call stage_from,detail_route,10_decap)
 fill_command := $(call stage_from,fill,12_eco)
 $(eval $(call stamp_rule,5_spares,$(BRG_BUILD)/5_scan.odb $(call stage_inputs,spares),$(call stage_command,spares)))
 $(eval $(call stamp_rule,6_global_place,$(BRG_BUILD)/5_spares.odb $(call stage_inputs,global_place),$(global_place_command)))
-else
-global_place_command := $(call stage_command,global_place)
-detail_route_command := $(call stage_command,detail_route)
-fill_command := $(call stage_command,fill)
-$(eval $(call stamp_rule,6_global_place,$(BRG_BUILD)/5_scan.odb $(call stage_inputs,global_place),$(global_place_command)))
-endif
 $(eval $(call stamp_rule,7_scan_stitch,$(BRG_BUILD)/6_global_place.odb $(call stage_inputs,scan_stitch),$(call stage_command,scan_stitch)))
 $(eval $(call stamp_rule,8_detail_place,$(BRG_BUILD)/7_scan_stitch.odb $(call stage_inputs,detail_place),$(call stage_command,detail_place)))
 $(eval $(call stamp_rule,9_cts,$(BRG_BUILD)/8_detail_place.odb $(call stage_inputs,cts),$(call stage_command,cts)))
 $(eval $(call stamp_rule,10_global_route,$(BRG_BUILD)/9_cts.odb $(call stage_inputs,global_route),$(call stage_command,global_route)))
-ifeq ($(BRG_RELEASE),2.0)
 $(eval $(call stamp_rule,10_decap,$(BRG_BUILD)/10_global_route.odb $(call stage_inputs,decap),$(call stage_command,decap)))
 $(eval $(call stamp_rule,11_detail_route,$(BRG_BUILD)/10_decap.odb $(call stage_inputs,detail_route),$(detail_route_command)))
-else
-$(eval $(call stamp_rule,11_detail_route,$(BRG_BUILD)/10_global_route.odb $(call stage_inputs,detail_route),$(detail_route_command)))
-endif
 $(eval $(call stamp_rule,12_eco,$(BRG_BUILD)/11_detail_route.odb $(call stage_inputs,eco) constraints/brg_shift.sdc,$(call stage_command,eco)))
-ifeq ($(BRG_RELEASE),2.0)
 $(eval $(call stamp_rule,13_fill,$(BRG_BUILD)/12_eco.odb $(call stage_inputs,fill),$(fill_command)))
-else
-$(eval $(call stamp_rule,12_supply_straps,$(BRG_BUILD)/12_eco.odb $(call stage_inputs,supply_straps),$(call stage_command,supply_straps)))
-$(eval $(call stamp_rule,13_fill,$(BRG_BUILD)/12_supply_straps.odb $(call stage_inputs,fill),$(fill_command)))
-endif
 
 synth: $(BRG_BUILD)/synth.v
 floorplan: $(BRG_BUILD)/4_power.odb
@@ -110,7 +85,6 @@ picture-cts: $(BRG_BUILD)/brg_cts.png
 global-route: $(BRG_BUILD)/10_global_route.odb
 detail-route: $(BRG_BUILD)/11_detail_route.odb
 eco: $(BRG_BUILD)/12_eco.odb
-supply-straps: $(BRG_BUILD)/12_supply_straps.odb
 spares: $(BRG_BUILD)/5_spares.odb
 decap: $(BRG_BUILD)/10_decap.odb
 fill: $(BRG_BUILD)/final.def
@@ -139,7 +113,7 @@ $(BRG_BUILD)/4_power.odb: $(call stamp,4_power)
 $(BRG_BUILD)/5_scan.odb: $(call stamp,5_scan)
 	$(call run_stage,$(call stage_command,scan_swap),5_scan)
 
-# Release 2.0: spare groups, placed and fixed before global placement
+# Spare groups, placed and fixed before global placement
 $(BRG_BUILD)/5_spares.odb: $(call stamp,5_spares)
 	$(call run_stage,$(call stage_command,spares),5_spares)
 	@grep '^spares: ' $(BRG_BUILD)/5_spares.log
@@ -163,7 +137,7 @@ $(BRG_BUILD)/9_cts.odb $(BRG_BUILD)/cts.def $(BRG_BUILD)/cts.v &: $(call stamp,9
 $(BRG_BUILD)/10_global_route.odb: $(call stamp,10_global_route)
 	$(call run_stage,$(call stage_command,global_route),10_global_route)
 
-# Release 2.0: decaps after global routing, where the flow's own drop analysis is worst first
+# Decaps after global routing, where the flow's own drop analysis is worst first
 $(BRG_BUILD)/10_decap.odb: $(call stamp,10_decap)
 	$(call run_stage,$(call stage_command,decap),10_decap)
 	@grep '^decap: ' $(BRG_BUILD)/10_decap.log
@@ -173,11 +147,6 @@ $(BRG_BUILD)/11_detail_route.odb: $(call stamp,11_detail_route)
 
 $(BRG_BUILD)/12_eco.odb: $(call stamp,12_eco)
 	$(call run_stage,$(call stage_command,eco),12_eco)
-
-# Release 1.1: straps from every core supply pad to the core ring, in metal only
-$(BRG_BUILD)/12_supply_straps.odb: $(call stamp,12_supply_straps)
-	$(call run_stage,$(call stage_command,supply_straps),12_supply_straps)
-	@grep '^supply straps: [0-9]' $(BRG_BUILD)/12_supply_straps.log
 
 $(BRG_BUILD)/13_fill.odb $(BRG_BUILD)/final.odb $(BRG_BUILD)/final.def $(BRG_BUILD)/final.v &: $(call stamp,13_fill)
 	$(call run_stage,$(fill_command),13_fill)
@@ -205,33 +174,6 @@ $(eval $(call stamp_rule,gds,$(BRG_BUILD)/final.def scripts/gds_merge.py scripts
 $(BRG_BUILD)/final.gds: $(call stamp,gds)
 	$(call run_stage,$(gds_command),gds)
 	@grep '^gds merge' $(BRG_BUILD)/gds.log
-
-# Releases 1.1 and 1.0
-# From release 2.0 they are built in build/brg_1_1 by the same make include with BRG_RELEASE=1.1.
-# Release 1.0 is filled from 1.1's routed ECO in a folder of its own, without the supply straps.
-ifeq ($(BRG_RELEASE),2.0)
-RELEASE_1_1_BUILD := build/brg_1_1
-
-release-1.1 release-1.0:
-	$(MAKE) --no-print-directory BRG_RELEASE=1.1 BRG_BUILD=$(RELEASE_1_1_BUILD) $@
-else
-RELEASE_1_0 := $(BRG_BUILD)/release_1_0
-release_fill_command = mkdir -p $(RELEASE_1_0) && cp $(BRG_BUILD)/12_eco.odb $(RELEASE_1_0)/ && \
-    BRG_BUILD=$(RELEASE_1_0) BRG_FILL_FROM=12_eco $(call stage_command,fill)
-release_gds_command = $(call gds_in,$(RELEASE_1_0))
-
-$(eval $(call stamp_rule,release_1_0_fill,$(BRG_BUILD)/12_eco.odb $(call stage_inputs,fill),$(release_fill_command)))
-$(eval $(call stamp_rule,release_1_0_gds,$(RELEASE_1_0)/final.def scripts/gds_merge.py scripts/fill.py flow/settings/route.tcl,$(release_gds_command)))
-
-release-1.1: $(BRG_BUILD)/final.gds
-release-1.0: $(RELEASE_1_0)/final.gds
-
-$(RELEASE_1_0)/final.def $(RELEASE_1_0)/final.v &: $(call stamp,release_1_0_fill)
-	$(call run_stage,$(release_fill_command),release_1_0_fill)
-
-$(RELEASE_1_0)/final.gds: $(call stamp,release_1_0_gds)
-	$(call run_stage,$(release_gds_command),release_1_0_gds)
-endif
 
 # The pictures are drawn by OpenROAD's viewer, since the router draws none
 $(eval $(call stamp_rule,picture_placed,$(BRG_BUILD)/placed.def flow/picture.tcl flow/settings/kit.tcl,placed))
@@ -274,11 +216,9 @@ check-floorplan: $(BRG_BUILD)/placed.def scripts/check_floorplan.tcl
 # Global placement must stop on each fault of tests/cases/flow_*.tcl, run on a copy of the checkpoint it starts from
 flow_faults := $(wildcard tests/cases/flow_*.tcl)
 
-flow_faults_start := $(if $(filter 2.0,$(BRG_RELEASE)),5_spares,5_scan)
-
-check-flow-faults: $(BRG_BUILD)/$(flow_faults_start).odb
+check-flow-faults: $(BRG_BUILD)/5_spares.odb
 	@mkdir -p $(BRG_BUILD)/flow_faults
-	@cp $(BRG_BUILD)/$(flow_faults_start).odb $(BRG_BUILD)/flow_faults/
+	@cp $(BRG_BUILD)/5_spares.odb $(BRG_BUILD)/flow_faults/
 	@for case in $(flow_faults); do \
 	    name=$$(basename $$case .tcl); \
 	    if BRG_BUILD=$(BRG_BUILD)/flow_faults BRG_FLOW_CASE=$$case $(global_place_command) > $(BRG_BUILD)/flow_faults/$$name.log 2>&1; then \

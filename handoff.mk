@@ -5,8 +5,9 @@ ifndef TOOLS_MK
 include tools/tools.mk
 endif
 
-# The hand-off is made from release 2.1's layout, the ECO on 2.0's filled database
-HANDOFF_BUILD ?= build/brg_2_1
+# The hand-off is made from the routed, filled layout
+BRG_BUILD ?= build/brg
+HANDOFF_BUILD ?= $(BRG_BUILD)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/h_handoff
 

@@ -3,13 +3,6 @@
 source flow/settings/kit.tcl
 set build $::env(BRG_BUILD)
 
-# Release being built
-# Release 2.0 adds stages and changes some, and the make include names the checkpoint that each of
-# its stages starts from where the chain differs (BRG_FROM), so that 1.0 and 1.1 still rebuild.
-if {![info exists ::env(BRG_RELEASE)]} {
-    error "BRG_RELEASE names no release"
-}
-set release $::env(BRG_RELEASE)
 set constraints constraints/brg_func.sdc
 set clock_tree_built 0
 
@@ -92,6 +85,8 @@ proc estimate_forwarded_clocks {} {
 }
 
 # Checkpoints
+# The make include names the checkpoint that a stage starts from (BRG_FROM) where it is not the
+# one numbered before it.
 proc start_stage {previous} {
     if {[info exists ::env(BRG_FROM)]} {
         return $::env(BRG_FROM)

@@ -1,4 +1,4 @@
-# Floorplan: outline from the netlist's area, rows, tracks and the pad ring
+# Floorplan: the frozen outline, rows, tracks and the pad ring
 
 source flow/common.tcl
 source flow/settings/floorplan.tcl
@@ -37,42 +37,13 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Release 2.0 keeps the outline of the RTL freeze as numbers. Earlier releases derive it from the
-# netlist's area, as they did when they were built.
+# The outline of the RTL freeze is kept as numbers (flow/settings/floorplan.tcl), so a change of the
+# netlist's area does not move the pads, the macros or the power grid.
 set pad_depth [um [[$db findMaster sg13g2_IOPadIn] getHeight]]
-if {$release eq "2.0"} {
-    set die_side $frozen_die_side
-    lassign $frozen_core core_x core_y core_width core_height
-    set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_side ** 2)}]
-    puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%% on the frozen outline" $cell_area $macro_area [expr {100 * $utilization}]]
-} else {
-    # Core side
-    # The square core holds cells and macros at the utilization, with the keep-out on top, and is at
-    # least as wide as the north row of single-port macros and its gap.
-    set north_row $north_gap_min
-    foreach master $macro_masters {
-        if {[string match *_1P_* $master]} {
-            set north_row [expr {$north_row + [um [[$db findMaster $master] getWidth]]}]
-        }
-    }
-    set by_area [expr {sqrt(($cell_area + $macro_area) / $core_utilization + $keepout_side ** 2)}]
-    set core_side [expr {max($by_area, $north_row)}]
-    foreach lib [$db getLibs] {
-        if {[set core_site [$lib findSite $site]] ne "NULL"} break
-    }
-    set site_width [um [$core_site getWidth]]
-    set row_height [um [$core_site getHeight]]
-    set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-    set core_height [expr {ceil($core_side / $row_height) * $row_height}]
-    puts [format "floorplan: cells %.0f um2, macros %.0f um2, core by area %.1f um, north row %.1f um" $cell_area $macro_area $by_area $north_row]
-
-    # Die side
-    # The core edge lies inside the seal ring offset, the bond pads, the pads and the core ring.
-    set core_offset [expr {$seal_ring_offset + $bond_pad_depth + $pad_depth + $core_ring_depth}]
-    set die_side [expr {ceil(max($core_width, $core_height) + 2 * $core_offset)}]
-    set core_x [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
-    set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
-}
+set die_side $frozen_die_side
+lassign $frozen_core core_x core_y core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_side ** 2)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%% on the frozen outline" $cell_area $macro_area [expr {100 * $utilization}]]
 initialize_floorplan -site $site -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 puts [format "floorplan: die %.0f um, core %.2f by %.2f um at (%.2f, %.2f)" $die_side $core_width $core_height $core_x $core_y]

@@ -36,17 +36,15 @@ pdngen
 
 # Straps from each supply pad to the ring
 # The pad connection above draws straps only in TopMetal2's own direction, and none for a VDD pad's
-# own rail, so seven of the ten pads would feed the ring only through the pad ring's bus. From
-# release 2.0 this stage draws the missing straps, before any cell is placed.
-if {$release eq "2.0"} {
-    source flow/settings/supply_straps.tcl
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set core [$block getCoreArea]
-    source flow/pad_straps.tcl
-    if {[llength $ripped]} {
-        error "the power stage found signal wires under its pad straps"
-    }
+# own rail, so seven of the ten pads would feed the ring only through the pad ring's bus. This stage
+# draws the missing straps, before any cell is placed.
+source flow/settings/supply_straps.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+source flow/pad_straps.tcl
+if {[llength $ripped]} {
+    error "the power stage found signal wires under its pad straps"
 }
 
 check_supplies $core_supplies

@@ -7,12 +7,12 @@ endif
 BRG_BUILD ?= build/brg
 BRG_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHECKS_BUILD ?= build/checks
-SIGNOFF_RUN ?= build/signoff/brg_2_1
+SIGNOFF_RUN ?= build/signoff/brg
 CHECK_THREADS ?= 2
 
-# Design under check: release 2.1's routed, filled layout, its netlist without fillers, its
-# slow-corner parasitics and the chains that 2.0's stitch step wrote, which the ECO left alone
-CHECK_BUILD ?= build/brg_2_1
+# Design under check: the routed, filled layout, its netlist without fillers, its slow-corner
+# parasitics and the chains that the stitch step wrote
+CHECK_BUILD ?= $(BRG_BUILD)
 CHECK_LAYOUT ?= $(CHECK_BUILD)/final.def
 CHECK_NETLIST ?= $(CHECK_BUILD)/final.v
 CHECK_SPEF ?= $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
@@ -31,9 +31,8 @@ CHECK_MODELS := $(kit_ref)/sg13g2_io/verilog/sg13g2_io.v $(kit_ref)/sg13g2_stdce
   $(kit_ref)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach macro,$(check_macros),$(kit_ref)/sg13g2_sram/verilog/$(macro).v)
 
-# The reset check runs on the RTL and then on these files: release 2.1's patched copies, which
-# eco-sources makes, and its netlist
-XRESET_RTL ?= $(BRG21_RTL)
+# The reset check runs on the RTL and then on the netlist
+XRESET_RTL ?= $(BRG_RTL)
 XRESET_FILES ?= $(CHECK_NETLIST) $(CHECK_MODELS)
 BIST_NETLIST ?= $(CHECK_NETLIST)
 
@@ -41,7 +40,7 @@ BIST_NETLIST ?= $(CHECK_NETLIST)
 CHECK_TIMEOUT ?= 1800
 check_simulate = timeout $(CHECK_TIMEOUT) $(SIMULATE)
 
-check_dirs := $(addprefix $(CHECKS_BUILD)/,em ir clock xreset scan bist base_layers)
+check_dirs := $(addprefix $(CHECKS_BUILD)/,em ir clock xreset scan bist)
 
 # Every check first runs on its cases under tests/cases/, and each bad input must be rejected with the
 # check's own verdict and the reason named with it, because a crash would also end in a failure.
@@ -54,9 +53,9 @@ reject = if $(1) > $(2) 2>&1; then echo "$(2): the bad input passed"; exit 1; fi
 accept = $(1) > $(2) 2>&1 && grep -q "$(3)" $(2) || { status=$$?; tail -n 40 $(2); \
   test $$status -ne 124 || echo "$(2): stopped after $(CHECK_TIMEOUT) s"; echo "$(2): failed"; exit 1; }
 
-.PHONY: checks check-em check-ir check-clock check-xreset check-scan check-bist power-reports check-base-layers
+.PHONY: checks check-em check-ir check-clock check-xreset check-scan check-bist power-reports
 
-checks: check-em check-ir check-clock check-xreset check-scan check-bist check-base-layers
+checks: check-em check-ir check-clock check-xreset check-scan check-bist
 
 $(check_dirs):
 	mkdir -p $@
@@ -283,39 +282,3 @@ report-timing-compare:
 	@COMPARE_STAGE=13_fill COMPARE_ENDS=$(paths_dir)/compare_ends.txt COMPARE_REPORT=$(paths_dir)/compare.txt \
 	  $(PLACE_ROUTE) scripts/timing_compare.tcl > $(paths_dir)/compare.log 2>&1 || { tail -n 20 $(paths_dir)/compare.log; exit 1; }
 	@cat $(paths_dir)/compare.txt
-
-# Metal-only change from release 1.0
-# The sign-off configuration of release 1.1 holds its database to that of 1.0, but it does not read
-# the GDS. The stream-out adds the kit's cell layouts, the seal ring and the Activ and GatPoly fill,
-# so every layer below Metal1 of 1.1's GDS must still equal that of 1.0. The bad input is 1.1's GDS
-# with one more Activ fill square.
-RELEASE_1_1_BUILD ?= build/brg_1_1
-RELEASE_1_0_BUILD ?= $(RELEASE_1_1_BUILD)/release_1_0
-base_layers = klayout -b -r scripts/base_layers.py -rd threads=$(BRG_THREADS)
-base_cases_dir := $(CHECKS_BUILD)/base_layers
-
-check-base-layers: release-1.1 release-1.0 | $(CHECKS_BUILD)/base_layers
-	@klayout -b -r tests/cases/base_layers/add_fill_tile.py -rd input=$(RELEASE_1_1_BUILD)/final.gds \
-	    -rd output=$(base_cases_dir)/added_fill.gds > $(base_cases_dir)/add_fill_tile.log 2>&1 || { tail -n 20 $(base_cases_dir)/add_fill_tile.log; exit 1; }
-	@$(call reject,$(base_layers) -rd reference=$(RELEASE_1_0_BUILD)/final.gds -rd layout=$(base_cases_dir)/added_fill.gds \
-	    -rd scope=base -rd report=$(base_cases_dir)/case_added_fill.rpt,$(base_cases_dir)/case_added_fill.log,BASE LAYERS FAIL,layer differs: Activ.filler)
-	@$(call accept,$(base_layers) -rd reference=$(RELEASE_1_0_BUILD)/final.gds -rd layout=$(RELEASE_1_1_BUILD)/final.gds \
-	    -rd scope=base -rd report=$(base_cases_dir)/base_layers.rpt,$(base_cases_dir)/base_layers.log,BASE LAYERS PASS)
-	@tail -n 1 $(base_cases_dir)/base_layers.log
-
-# Sign-off of release 1.1
-# design, coverage and mutants read only the RTL and the benches, which the ECO leaves as they are
-# and the main configuration judges, so they are left out. The bench stays for the goals' figures.
-SIGNOFF_1_1_OUT := build/signoff/brg_1_1
-signoff_1_1_checks := lock,bench,gatesim,logic,layout,decks,timing,goals
-
-.PHONY: signoff-1.1
-
-signoff-1.1: release-1.1 release-1.0
-	@failed=; \
-	echo "== signoff run signoff/brg_1_1.toml"; \
-	signoff run signoff/brg_1_1.toml -j 8 --only $(signoff_1_1_checks) --out $(SIGNOFF_1_1_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	echo "== check-base-layers"; \
-	$(MAKE) --no-print-directory check-base-layers || failed="$$failed check-base-layers"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-1.1: the sign-off command and the base-layer comparison passed (see its verdict above)"

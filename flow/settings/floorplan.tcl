@@ -5,7 +5,6 @@
 set core_utilization 0.52
 set seal_ring_offset 70.0
 set bond_pad_depth 70.0
-set core_ring_depth 35.0
 
 # Outline frozen at RTL freeze, from the floorplan of release 1.0 (um)
 # Die side, then the core's lower left corner, width and height.
