@@ -61,15 +61,12 @@ Supplies
 Timing is signed off at 1.08 V and 125 C (slow) and at 1.32 V and -40 C
 (fast), with the pad views at 3.0 V and 3.6 V on IOVDD. The core supply pads
 are spread over all four sides, and the grid is sized for the IR and EM
-limits in *Hoddesdonite-BRG specification*, section Sizes and margins. From
-release 1.1 on, each of the ten core supply pads feeds the core ring through
-straps of its own on the top metals. In release 1.0 only the three VSS pads
-on the east and west sides had such straps, and the other pads fed the ring
-through the pad ring's supply bus (record *Supply pad straps of release
-1.1*). Release 1.1 added the straps after routing, and from release 2.0 the
-power stage draws them before placement.
+limits in *Hoddesdonite-BRG specification*, section Sizes and margins. Each of
+the ten core supply pads feeds the core ring through straps of its own on the
+top metals, which the power stage draws before placement (record *Supply pad
+straps of release 1.1* shows why).
 
-From release 2.0 the rows also hold 147,975 decap cells, about 4.6 nF by the
+The rows also hold 147,975 decap cells, about 4.6 nF by the
 estimated capacitance of each cell. The specification, section Decoupling,
 derives a need of 9.74 nF from the charge that the core draws at each clock
 edge, and the free rows cannot hold it, so the shortfall of 5.1 nF is an open
@@ -90,7 +87,7 @@ The hand-off lacks these supply analyses:
 Spare cells
 -----------
 
-Release 2.0 holds 43 groups of spare cells for metal-only fixes, on a 250 um
+The layout holds 43 groups of spare cells for metal-only fixes, on a 250 um
 grid over the standard-cell area. No group stands on the staging island, in
 the channels' pin escapes or in the reserved square. Each group holds two
 scan flip-flops with reset (``sg13g2_sdfrbp_1``), a clock gate
@@ -113,16 +110,6 @@ the stage removes them and reports how many. ``make check-eco-spares`` and
 ``make check-eco-decaps`` run the stage on a spare group rewired onto one tie
 and on a buffer placed over a decap, and check that the touched nets are routed
 to every pin. They serve as a starting point for the next ECO's script.
-
-Release 2.1 uses 9 spare cells of two groups for SAS_START, in metal only.
-The flip-flop ``spare_g23_flop_1`` holds the bit. Its clock pin moved from its
-tie onto the ungated core_clk leaf net ``clknet_leaf_397_clock_tap_north``,
-which then has eight loads, and its reset pin onto a reset net of
-``spi_regs``. Seven gates of group g23 make the set term and the read-back,
-and ``spare_g30_nand2_1`` holds ``tag_xlate``'s frame loading while the bit
-is clear. The flip-flop's scan pins stay tied low, so it is on no scan chain
-and scan does not test it or the gates around it. The record *Release 2.1:
-SAS_START in metal only* lists every pin that moved.
 
 The table is generated from the routed database by ``make spare-list``, and
 ``make handoff`` fails while it differs from the layout. The place is the
@@ -177,16 +164,16 @@ The bridge starts with every address register at 0. A drive's RESPONSE is
 accepted only when its header carries OWN_ADDR and that drive's TARGET_ADDR,
 so nexus recovery must run with the programmed addresses. In release 2.0
 recovery runs at once after ``rst_n_i`` is released, with addresses of 0, and
-cannot complete, so software reruns it with a SAS soft reset. In release 2.1
+cannot complete, so software reruns it with a SAS soft reset. From release 2.1
 the first recovery waits until software sets SAS_START (CONTROL bit 3), and
 nothing is sent to the drives until then. A SAS_RESET or CORE_RESET write also
-sets the bit, so the sequence of 2.0 works on 2.1 unchanged.
+sets the bit, so the sequence of 2.0 works on later releases unchanged.
 
-Both releases read ID as 42524701h, so software that must tell them apart
-writes 8h to CONTROL and reads bit 3 back. Release 2.0 ignores the bit and
-reads it as 0.
+Every release reads ID as 42524701h, so software that must tell 2.0 from later
+releases writes 8h to CONTROL and reads bit 3 back. Release 2.0 ignores the
+bit and reads it as 0.
 
-Sequence of release 2.0, which also serves 2.1:
+Sequence of release 2.0, which also serves later releases:
 
 #. Start all three clocks, with ``test_mode_i``, ``scan_en_i`` and
    ``bist_mode_i`` low.
@@ -200,22 +187,22 @@ Sequence of release 2.0, which also serves 2.1:
 #. Read STATUS until bits [15:8] are 0, which shows that every drive has
    answered.
 
-Probing sequence, for software that runs on both releases:
+Probing sequence, for software that runs on every release:
 
 #. Do steps 1 to 4 above.
 #. Write 8h to CONTROL (SAS_START) and read CONTROL.
-#. If bit 3 reads 1, the part is release 2.1 and recovery has started with
+#. If bit 3 reads 1, the part is release 2.1 or later and recovery has started with
    the new addresses. If it reads 0, the part is release 2.0, and software
    writes 2h to CONTROL (SAS_RESET) as in step 5 above.
 #. Read STATUS until bits [15:8] are 0.
 
-On release 2.1, commands sent before SAS_START is set are accepted and wait
+From release 2.1, commands sent before SAS_START is set are accepted and wait
 in their slots, and go out once the recovery of their drive ends. On release
 2.0 the host should not send commands before the SAS_RESET has started,
 because that soft reset ends every command outstanding at that time without
 status. Commands sent while recovery runs are accepted and wait for their
 drive's recovery. SAS_START stays set until ``rst_n_i``, so a later soft
-reset runs recovery at once on both releases.
+reset runs recovery at once on every release.
 
 A soft reset of one side (USB_RESET or SAS_RESET) can be used at any time to
 recover a hung port. Its effect on outstanding commands is given in
@@ -243,9 +230,7 @@ works.
 Scan
 ----
 
-Scan is full, in 8 chains, and each chain lies in one clock domain, except in
-release 2.1 for the SAS_START flip-flop (``spare_g23_flop_1``), which the
-metal-only ECO could not stitch into a chain. Test mode
+Scan is full, in 8 chains, and each chain lies in one clock domain. Test mode
 is ``test_mode_i`` = 1. In test mode every reset synchronizer is bypassed, so
 ``rst_n_i`` resets each domain directly, and the clock gates are forced open.
 

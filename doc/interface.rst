@@ -833,7 +833,7 @@ ignore writes.
      - 0
      - Bit 0 USB_RESET, bit 1 SAS_RESET, bit 2 CORE_RESET. Writing 1 starts
        that soft reset and 0 has no effect. A bit reads 1 while its reset is
-       active. Bit 3 SAS_START (release 2.1): set by writing 1 to it or to
+       active. Bit 3 SAS_START (from release 2.1): set by writing 1 to it or to
        SAS_RESET or CORE_RESET, cleared only by ``rst_n_i``, and reads 1
        once set. Writing 0 has no effect
    * - 02h
@@ -951,7 +951,7 @@ later one is discarded. The target still receives the later I_T NEXUS RESET
 before any new COMMAND frame. Recovery starts once the sas side and the core units facing it are out of reset. It
 builds its frames with OWN_ADDR and TARGET_ADDR as they are at that time.
 
-In release 2.1, SAS_START (CONTROL bit 3) holds the first recovery after
+From release 2.1, SAS_START (CONTROL bit 3) holds the first recovery after
 ``rst_n_i`` until software sets the bit, because the address registers are
 0 until then and no drive would answer. While the bit is clear, STATUS bits
 [15:8] read FFh, commands are accepted and wait in their slots, and nothing is

@@ -380,14 +380,13 @@ and R6 of *Hoddesdonite-BRG design review*. The effect
 of each reset on outstanding commands, and its minimum length, are given in
 *Hoddesdonite-BRG interface*, section Resets. The lengths are derived below.
 
-Release 2.1 adds SAS_START, bit 3 of CONTROL, in ``spi_regs``. Only
+From release 2.1, SAS_START, bit 3 of CONTROL, in ``spi_regs``, holds the
+first recovery. Only
 ``rst_n_i`` clears it, and a write of 1 to it, to SAS_RESET or to CORE_RESET
 sets it. While it is clear, ``tag_xlate`` loads no frame for ``ssp_tx``, so
 nexus recovery waits before its first CLEAR with every target in recovery,
 and new commands wait in their slots. Since no command has gone out, no
-data-in slot is granted either. The bit is made in metal only from the spare
-cells of release 2.0, and its flip-flop is not on a scan chain, as described
-in *Hoddesdonite-BRG integration notes*, section Spare cells.
+data-in slot is granted either.
 
 In test mode every reset synchronizer is bypassed and each domain's reset is
 ``rst_n_i`` itself.
