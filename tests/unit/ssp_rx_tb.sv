@@ -211,14 +211,16 @@ module ssp_rx_tb;
     return words;
   endfunction
 
-  // mode: 0 good, 1 bad CRC, 2 no CRC word (cut by the next descriptor)
-  task automatic send(logic [31:0] descriptor, words_t words, int mode, bit offered);
+  // mode: 0 good, 1 bad CRC, 2 no CRC word (cut by the next descriptor). A nonzero
+  // flip_mask corrupts word flip_index on the way, after the CRC has been computed.
+  task automatic send_flipped(logic [31:0] descriptor, words_t words, int mode, bit offered,
+                              int flip_index, logic [31:0] flip_mask);
     logic [31:0] crc;
     crc = '1;
     feed.push_back({2'b11, descriptor});
     feed_offered.push_back(1'b0);
     foreach (words[index]) begin
-      feed.push_back({2'b10, words[index]});
+      feed.push_back({2'b10, words[index] ^ ((index == flip_index) ? flip_mask : 32'h0)});
       feed_offered.push_back(1'b0);
       crc = serial_crc(crc, words[index]);
     end
@@ -226,6 +228,10 @@ module ssp_rx_tb;
       feed.push_back({2'b01, ~crc ^ ((mode == 1) ? 32'h0000_0100 : 32'h0)});
       feed_offered.push_back(offered);
     end
+  endtask
+
+  task automatic send(logic [31:0] descriptor, words_t words, int mode, bit offered);
+    send_flipped(descriptor, words, mode, offered, 0, '0);
   endtask
 
   function automatic expect_t blank(logic [1:0] kind, int target, logic [15:0] tag);
@@ -366,6 +372,56 @@ module ssp_rx_tb;
     expected_discard++;
   endtask
 
+  // A DATA frame that fails a check of its descriptor or header. The device sent it
+  // under a grant, so with a slot reserved it must take that slot and be offered with
+  // ok = 0 to return it. Variants 7 and 8 are single bit errors under the CRC.
+  task automatic bad_data(int target, int variant, bit with_slot);
+    words_t words;
+    logic [31:0] descriptor;
+    int flip_index;
+    logic [31:0] flip_mask;
+    expect_t item;
+    int slot;
+    slot = 0;
+    flip_index = 0;
+    flip_mask = '0;
+    if (with_slot) begin
+      wait (free_slots.size() != 0);
+      slot = free_slots.pop_front();
+      reserved[target].push_back(slot);
+    end
+    descriptor = descriptor_of(target);
+    words = header(8'h01, target, 16'h0004, 32'h0);
+    for (int index = 0; index < 12; index++) words.push_back($urandom);
+    case (variant)
+      0: words[0] = {8'h01, OWN ^ 24'h000100};
+      1: words[1] = {8'h00, target_address((target + 1) % 8)};
+      2: words[2] = 32'h0000_0002;
+      3: descriptor[0] = 1'b1;
+      4: descriptor[27] = 1'b1;
+      5: descriptor[31:28] = 4'h3;
+      6: words[5] = 32'h0000_0402;
+      7: begin
+        flip_index = 1;
+        flip_mask = 32'h0000_0001 << $urandom_range(0, 23);
+      end
+      default: begin
+        flip_index = 0;
+        flip_mask = 32'h0000_0001 << $urandom_range(0, 23);
+      end
+    endcase
+    send_flipped(descriptor, words, 0, 1'b0, flip_index, flip_mask);
+    if (with_slot) begin
+      item = blank(KIND_DATA, target, 16'h0004);
+      item.ok = 1'b0;
+      item.dslot_valid = 1'b1;
+      item.dslot = 3'(slot);
+      expected.push_back(item);
+    end
+    if (variant >= 7) expected_crc++;
+    else expected_discard++;
+  endtask
+
   task automatic bad_response(int variant);
     words_t words;
     words = header(8'h07, 3, 16'h0011, 32'h0);
@@ -407,6 +463,25 @@ module ssp_rx_tb;
     endcase
     send(descriptor_of(3), words, 0, 1'b0);
     expected_discard++;
+  endtask
+
+  // DATA frames that fail a check before their offset still return a reserved slot.
+  // XFER_RDY and RESPONSE frames need no grant, so their bad headers must leave the
+  // slot of their target to the DATA frame that follows.
+  task automatic bad_data_headers();
+    for (int variant = 0; variant < 9; variant++) begin
+      feeding = 1'b0;
+      bad_data(7, variant, 1'b1);
+      bad_data(6, variant, 1'b0);
+      for (int other = 0; other < 10; other++) bad_frame(other);
+      bad_response(variant % 4);
+      data_frame(7, 16'h0004, 32'h0, 8, 1'b1, 0);
+      data_frame(1, 16'h0003, 32'h0, 8, 1'b1, 0);
+      data_frame(3, 16'h0003, 32'h0, 8, 1'b1, 0);
+      feeding = 1'b1;
+      drain(10000);
+    end
+    check_counts("bad DATA headers");
   endtask
 
   // Device side of the receive FIFO
@@ -736,6 +811,8 @@ module ssp_rx_tb;
     manual = 1'b0;
     drain(5000);
     check_counts("reset");
+
+    bad_data_headers();
 
     // Nothing may be left taken
     checks++;

@@ -132,6 +132,7 @@ module tag_xlate_tb;
     .test_mode        (1'b0),
     .usb_side_busy    (usb_side_busy),
     .sas_side_busy    (sas_side_busy),
+    .sas_start        (1'b1),
     .iu_valid         (iu_valid),
     .iu_ready         (iu_ready),
     .iu_tmf           (iu_tmf),
@@ -1104,6 +1105,138 @@ module tag_xlate_tb;
     check(ui_queue.size() == 0, "USB reset ends commands without status");
   endtask
 
+  // An ABORT TASK decided while its command's RESPONSE is in the lookup pipeline. The
+  // IU is offered from 12 cycles before to 12 cycles after the RESPONSE, and either
+  // order is legal at each offset.
+  task automatic test_abort_meets_response();
+    int response_first = 0;
+    int abort_first = 0;
+    for (int offset = -12; offset <= 12; offset++) begin
+      logic [15:0] command_tag;
+      logic [15:0] abort_tag;
+      logic [15:0] sas_tag;
+      string       where;
+      command_tag = 16'hE000 + 16'(2 * (offset + 12));
+      abort_tag   = command_tag + 16'd1;
+      where       = $sformatf("ABORT TASK at offset %0d from the RESPONSE", offset);
+      command(command_tag, 3'd4, 8'h00);
+      expect_cf(CF_COMMAND, 3'd4, 16'd0, cf_item, {where, ": command issued"});
+      sas_tag = cf_item.tag;
+      idle(5);
+      discards_before = discard_events;
+
+      fork
+        begin
+          idle((offset > 0) ? offset : 0);
+          abort_task(abort_tag, 3'd4, command_tag);
+        end
+        begin
+          idle((offset < 0) ? -offset : 0);
+          response(3'd4, sas_tag, 8'h18, 2'd0, 8'h00, 6'd0);
+        end
+      join
+
+      // First thing out decides which request was taken first
+      for (int waited = 0; waited < 400 && cf_queue.size() == 0 && ui_queue.size() == 0; waited++)
+        @(negedge clk);
+      if (cf_queue.size() != 0) begin
+        $display("%s: abort taken first", where);
+        abort_first++;
+        expect_cf(CF_TASK, 3'd4, 16'd32, cf_item, {where, ": ABORT TASK sent"});
+        check(cf_item.func == 8'h01 && cf_item.managed == sas_tag, {where, ": ABORT TASK names the SAS tag"});
+        idle(20);
+        check(ui_queue.size() == 0, {where, ": no IU for the aborted command"});
+        check(discard_events == discards_before + 1, {where, ": RESPONSE of the aborted command discarded"});
+        response(3'd4, 16'd32, 8'h00, 2'd1, 8'h08, 6'd0);
+        expect_ui(UI_RESPONSE, abort_tag, ui_item, {where, ": abort completes"});
+        check(ui_item.code == 8'h08, $sformatf("%s: Response IU code %h, target's 08", where, ui_item.code));
+      end else if (ui_queue.size() != 0) begin
+        $display("%s: RESPONSE taken first", where);
+        response_first++;
+        expect_ui(UI_SENSE, command_tag, ui_item, {where, ": command completes"});
+        check(ui_item.status == 8'h18 && ui_item.len == 6'd0, {where, ": Sense IU with the RESPONSE status"});
+        expect_ui(UI_RESPONSE, abort_tag, ui_item, {where, ": abort answered after the Sense IU"});
+        check(ui_item.code == 8'h00, $sformatf("%s: Response IU code %h, expected 00", where, ui_item.code));
+        check(discard_events == discards_before, {where, ": nothing discarded"});
+      end else begin
+        check(1'b0, {where, ": neither a TASK frame nor an IU"});
+      end
+
+      wait_slots(0, {where, ": slot freed"});
+      expect_quiet(40, {where, ": nothing more"});
+      cf_queue.delete();
+      ui_queue.delete();
+    end
+    $display("abort against RESPONSE: %0d offsets took the RESPONSE first, %0d the abort", response_first, abort_first);
+  endtask
+
+  // A reset of the SAS side that starts while a Command IU is being decided. Taken
+  // before the reset, the command ends without status. Taken after it, the command
+  // waits for its target's recovery and then runs.
+  task automatic test_reset_meets_command();
+    int taken_before = 0;
+    int taken_after = 0;
+    for (int offset = -4; offset <= 8; offset++) begin
+      logic [15:0] command_tag;
+      bit          sent_before;
+      bit          sent_after;
+      string       where;
+      command_tag = 16'hD000 + 16'(offset + 4);
+      where       = $sformatf("SAS reset at offset %0d from the Command IU", offset);
+
+      fork
+        begin
+          idle((offset > 0) ? offset : 0);
+          sas_side_busy = 1'b1;
+        end
+        begin
+          idle((offset < 0) ? -offset : 0);
+          command(command_tag, 3'd4, 8'h00);
+        end
+      join
+
+      // A COMMAND frame can only have left before the reset
+      idle(40);
+      sent_before = 1'b0;
+      if (cf_queue.size() != 0 && cf_queue[0].kind == CF_COMMAND) begin
+        expect_cf(CF_COMMAND, 3'd4, 16'd0, cf_item, {where, ": command issued before the reset"});
+        sent_before = 1'b1;
+      end
+      check(cf_queue.size() == 0, {where, ": nothing sent during the reset"});
+      sas_side_busy = 1'b0;
+      recover(8'hFF);
+
+      // Recovery CLEARs may still trail the waiting command's COMMAND frame
+      sent_after = 1'b0;
+      for (int waited = 0; waited < 200; waited++) begin
+        @(negedge clk);
+        while (cf_queue.size() != 0) begin
+          cf_item = cf_queue.pop_front();
+          if (cf_item.kind == CF_COMMAND) begin
+            check(!sent_before && !sent_after && cf_item.target == 3'd4 && cf_item.cdb == cdb_of(8'h00, command_tag),
+                  {where, ": one COMMAND after recovery, for the waiting command"});
+            sent_after = 1'b1;
+          end else begin
+            check(cf_item.kind == CF_CLEAR, {where, ": only CLEARs after recovery"});
+          end
+        end
+      end
+
+      if (sent_after) begin
+        $display("%s: command taken after the reset", where);
+        taken_after++;
+        response(3'd4, cf_item.tag, 8'h00, 2'd0, 8'h00, 6'd0);
+        expect_ui(UI_SENSE, command_tag, ui_item, {where, ": status of the waiting command"});
+      end else begin
+        $display("%s: command taken before the reset", where);
+        taken_before++;
+      end
+      wait_slots(0, {where, ": slot freed"});
+      expect_quiet(40, {where, ": nothing more"});
+    end
+    $display("SAS reset against a Command IU: %0d offsets took the command first, %0d the reset", taken_before, taken_after);
+  endtask
+
   function automatic int total_grants();
     total_grants = 0;
     for (int target = 0; target < 8; target++)
@@ -1380,6 +1513,94 @@ module tag_xlate_tb;
     check(total_grants() == 0, "grants of both reads cleared");
   endtask
 
+  // An ABORT TASK that meets a parked read while it is being issued. Its COMMAND
+  // frame waits behind a CLEAR held by ssp_tx, and the device must still see the
+  // COMMAND frame before the TASK frame that aborts it.
+  task automatic test_abort_during_issue();
+    int command_at;
+    int task_at;
+    int position;
+
+    command(16'hC000, 3'd4, 8'h28);
+    expect_cf(CF_COMMAND, 3'd4, 16'd0, cf_item, "read issued on target 4");
+    command(16'hC001, 3'd4, 8'h28);
+    idle(20);
+    check(cf_queue.size() == 0 && device_grants[4] != 0, "second read parked, first one granted");
+
+    cf_stall = 1'b1;
+    response(3'd4, 16'd0, 8'h00, 2'd0, 8'h00, 6'd0);
+    expect_ui(UI_SENSE, 16'hC000, ui_item, "first read ends");
+    idle(10);
+    abort_task(16'hC002, 3'd4, 16'hC001);
+    idle(10);
+    cf_stall = 1'b0;
+
+    command_at = -1;
+    task_at    = -1;
+    position   = 0;
+    for (int waited = 0; waited < 400 && (command_at < 0 || task_at < 0); waited++) begin
+      @(negedge clk);
+      while (cf_queue.size() != 0) begin
+        cf_item = cf_queue.pop_front();
+        if (cf_item.kind == CF_COMMAND && cf_item.target == 3'd4 && cf_item.tag == 16'd1 && command_at < 0)
+          command_at = position;
+        if (cf_item.kind == CF_TASK && cf_item.target == 3'd4 && task_at < 0) begin
+          task_at = position;
+          check(cf_item.func == 8'h01 && cf_item.managed == 16'd1, "ABORT TASK names SAS tag 1");
+        end
+        position++;
+      end
+    end
+    check(command_at >= 0 && task_at >= 0, "COMMAND and TASK frames of the aborted read sent");
+    check(command_at < task_at, $sformatf("COMMAND frame before its TASK frame, at %0d and %0d", command_at, task_at));
+
+    response(3'd4, 16'd32, 8'h00, 2'd1, 8'h00, 6'd0);
+    expect_ui(UI_RESPONSE, 16'hC002, ui_item, "abort of the read being issued");
+    check(ui_item.code == 8'h00, "target's code for the abort");
+    drain(100);
+    wait_slots(0, "read aborted during its issue freed");
+    check(total_grants() == 0, "grants of the aborted read cleared");
+  endtask
+
+  // A reset of the USB side that meets a parked read in each cycle of its issue. No
+  // COMMAND frame may be loaded once the reset has ended the command. One loaded in the
+  // cycle in which the reset is raised is still taken two edges later.
+  task automatic test_reset_during_issue();
+    int raised_at;
+
+    for (int offset = 0; offset < 12; offset++) begin
+      command(16'hC100 + 16'(offset * 2), 3'd4, 8'h28);
+      expect_cf(CF_COMMAND, 3'd4, 16'd0, cf_item, "read issued before the reset");
+      command(16'hC101 + 16'(offset * 2), 3'd4, 8'h28);
+      idle(20);
+      response(3'd4, 16'd0, 8'h00, 2'd0, 8'h00, 6'd0);
+      while (dut.is_state != 3'd2)
+        @(negedge clk);
+      idle(offset);
+      usb_side_busy = 1'b1;
+      raised_at = cycle;
+      for (int waited = 0; waited < 30; waited++) begin
+        @(negedge clk);
+        while (cf_queue.size() != 0) begin
+          cf_item = cf_queue.pop_front();
+          if (cf_item.kind == CF_COMMAND)
+            check(cycle - raised_at <= 2, $sformatf("no COMMAND frame after the reset, offset %0d", offset));
+        end
+      end
+      idle(30);
+      usb_side_busy = 1'b0;
+      idle(100);
+
+      // The I_T NEXUS RESET ends the read at the target, if it was sent
+      read_open[4] = 1'b0;
+      for (int target = 0; target < 8; target++)
+        response(3'(target), 16'd33, 8'h00, 2'd1, 8'h00, 6'd0);
+      drain(300);
+      wait_slots(0, "reset during an issue freed");
+      check(recovery == 8'h00 && total_grants() == 0, "recovery over and grants cleared");
+    end
+  endtask
+
   // Sequence
   initial begin
     fork
@@ -1393,6 +1614,19 @@ module tag_xlate_tb;
     rst_n = 1'b1;
     check(recovery == 8'hFF, "recovery starts after reset");
     recover(8'hFF);
+
+    // Requests that meet the command engine's decision, in a run of their own
+    if ($test$plusargs("test=requests_meet")) begin
+      test_abort_meets_response();
+      test_reset_meets_command();
+      idle(20);
+      if (errors == 0)
+        $display("BENCH PASS: %0d checks", checks);
+      else
+        $display("BENCH FAIL: %0d of %0d checks failed", errors, checks);
+      $finish;
+    end
+
     test_allocation();
     test_write_windows();
     test_read_staging();
@@ -1406,6 +1640,8 @@ module tag_xlate_tb;
     test_record_pool();
     test_discards();
     test_more_aborts();
+    test_abort_during_issue();
+    test_reset_during_issue();
     test_recovery();
     idle(20);
     if (errors == 0)

@@ -95,6 +95,7 @@ module usb_cdc_tb;
   int  din_percent = 60;
   int  nodata_percent = 2;
   bit  traffic_on = 1'b0;
+  bit  whole_words = 1'b0;       // the host adds both halves of a 32-bit word at one edge
   bit  service_check = 1'b0;
   bit  in_reset = 1'b1;
 
@@ -115,6 +116,7 @@ module usb_cdc_tb;
   logic [16:0] expect_stat [$];        // {pktend, half}
   logic [17:0] expect_din  [$];        // {alone, pktend, half}
   logic        pair_half  [2];
+  logic        upper_last [2] = '{1'b0, 1'b0};
   logic [15:0] pair_upper [2];
 
   // Statistics
@@ -126,6 +128,9 @@ module usb_cdc_tb;
   int closes_reported = 0;
   int flushes_seen = 0;
   int flush_req_edges = 0;
+  int wready_halves_left = 0;
+  bit wready_wanted = 1'b0;
+  logic stat_wready = 1'b0;
   int wait_edges [4];
   int wait_worst = 0;
   logic [1:0] run_pipe = 2'd0;
@@ -203,8 +208,8 @@ module usb_cdc_tb;
         end
         if (p == 1) begin
           pops_dout++;
-          if (flush_req_edges >= 3) begin
-            fail("pipe 3 read while the flush is requested");
+          if (flush_req_edges >= 3 & !pair_half[p]) begin
+            fail("pipe 3 word started while the flush is requested");
           end
         end
         if (pair_half[p]) begin
@@ -220,6 +225,18 @@ module usb_cdc_tb;
     end
     if (!pop) begin
       ctrl_dq <= 16'hbad0 ^ 16'($urandom_range(0, 15));
+    end
+
+    // The lower half of a word follows its upper half at the next edge whenever the
+    // flag allows it, because a lone bus word left in a pipe never raises its flag
+    for (int index = 0; index < 2; index++) begin
+      logic [1:0] out_pipe;
+      out_pipe = index == 0 ? 2'd0 : 2'd3;
+      checks++;
+      if (upper_last[index] & flag_before[out_pipe] & !in_reset & !(pop & usb_addr == out_pipe)) begin
+        fail($sformatf("pipe %0d left between the halves of a word", out_pipe));
+      end
+      upper_last[index] = pop & usb_addr == out_pipe & pair_half[index];
     end
     ctrl_drive <= !usb_oe_n;
 
@@ -242,6 +259,9 @@ module usb_cdc_tb;
           end else begin
             logic [16:0] expected;
             expected = expect_stat.pop_front();
+            if (wready_halves_left > 0) begin
+              wready_halves_left--;
+            end
             if (expected != {!usb_pktend_n, usb_dq_out}) begin
               fail($sformatf("status half %h, expected %h", {!usb_pktend_n, usb_dq_out}, expected));
             end
@@ -277,6 +297,9 @@ module usb_cdc_tb;
         pair_half[1] = 1'b0;
         if (flush_req_edges == 0) begin
           fail("data-out pktend without a flush request");
+        end
+        if (wready_wanted | wready_halves_left > 0) begin
+          fail("data-out pktend ahead of its Write Ready");
         end
       end else begin
         fail($sformatf("pktend alone on pipe %0d", usb_addr));
@@ -326,9 +349,11 @@ module usb_cdc_tb;
     for (int index = 0; index < 2; index++) begin
       if (out_source[index] > 0 && out_buffer[index].size() < out_capacity
           && $urandom_range(1, 100) <= host_out_percent[index]) begin
-        out_buffer[index].push_back(out_value[index]);
-        out_value[index] = out_value[index] + 16'd1;
-        out_source[index]--;
+        repeat (whole_words ? 2 : 1) begin
+          out_buffer[index].push_back(out_value[index]);
+          out_value[index] = out_value[index] + 16'd1;
+          out_source[index]--;
+        end
       end
       if (in_count[index] > 0 && $urandom_range(1, 100) <= host_in_percent[index]) begin
         in_count[index]--;
@@ -353,6 +378,7 @@ module usb_cdc_tb;
 
   // Core side: command and data-out words
   bit flushing = 1'b0;
+  bit take_one = 1'b0;
 
   int cmd_taken = 0;
   int dout_taken = 0;
@@ -388,6 +414,11 @@ module usb_cdc_tb;
     if (!flushing) begin
       dout_ready <= traffic_on & $urandom_range(1, 100) <= dout_ready_percent;
     end
+    if (take_one) begin
+      cmd_ready <= 1'b1;
+      dout_ready <= 1'b1;
+      take_one = 1'b0;
+    end
   end
 
   // Core side: status and data-in words
@@ -399,7 +430,11 @@ module usb_cdc_tb;
     if (stat_valid & stat_ready) begin
       expect_stat.push_back({1'b0, stat_data[31:16]});
       expect_stat.push_back({stat_data[32], stat_data[15:0]});
+      if (stat_wready) begin
+        wready_halves_left = expect_stat.size();
+      end
       stat_valid <= 1'b0;
+      stat_wready <= 1'b0;
     end
     if (din_valid & din_ready) begin
       if (din_data[33]) begin
@@ -410,8 +445,15 @@ module usb_cdc_tb;
       end
       din_valid <= 1'b0;
     end
-    if (traffic_on & core_rst_n) begin
-      if ((!stat_valid | stat_ready) && $urandom_range(1, 100) <= stat_percent) begin
+    // A Write Ready goes in between two IUs, and the IU under way is finished first
+    if (wready_wanted & core_rst_n & (!stat_valid | stat_ready) & stat_left == 0) begin
+      wready_wanted = 1'b0;
+      stat_serial = stat_serial + 1;
+      stat_valid <= 1'b1;
+      stat_wready <= 1'b1;
+      stat_data  <= {1'b1, 8'h07, 8'h00, stat_serial[15:0]};
+    end else if (traffic_on & core_rst_n) begin
+      if ((!stat_valid | stat_ready) && ($urandom_range(1, 100) <= stat_percent || wready_wanted)) begin
         if (stat_left == 0) begin
           stat_left = $urandom_range(1, 12);
         end
@@ -444,6 +486,7 @@ module usb_cdc_tb;
     int flushes_before;
     flushes_before = flushes_seen;
     flushing = 1'b1;
+    wready_wanted = 1'b1;
     @(posedge core_clk);
     dout_flush_req <= 1'b1;
     dout_ready <= 1'b1;
@@ -468,11 +511,13 @@ module usb_cdc_tb;
       out_source[index] = 0;
       in_count[index] = 0;
       pair_half[index] = 1'b0;
+      upper_last[index] = 1'b0;
     end
     expect_cmd.delete();
     expect_dout.delete();
     expect_stat.delete();
     expect_din.delete();
+    wready_halves_left = 0;
     closes_seen = 0;
     closes_reported = 0;
   endtask
@@ -600,6 +645,45 @@ module usb_cdc_tb;
     end
   end
 
+  // Whole-word transfers of a given length into both out pipes. The core side takes
+  // one word from each FIFO at a chosen edge and otherwise nothing, so that the room
+  // check stops the reads, and at last it takes everything. A take just after the
+  // port stopped lets it read again while the last reads still land, which ends the
+  // next stop at any count of bus words.
+  task automatic whole_word_transfer(input int bus_words, input int take_edge);
+    int guard;
+    for (int index = 0; index < 2; index++) begin
+      host_out_percent[index] = 100;
+      host_in_percent[index] = 100;
+      out_source[index] = bus_words;
+    end
+    out_capacity = 1024;
+    whole_words = 1'b1;
+    cmd_ready_percent = 0;
+    dout_ready_percent = 0;
+    stat_percent = 0;
+    din_percent = 0;
+    traffic_on = 1'b1;
+    repeat (take_edge) @(posedge usb_clk);
+    take_one = 1'b1;
+    repeat (bus_words + 60) @(posedge usb_clk);
+    cmd_ready_percent = 100;
+    dout_ready_percent = 100;
+    guard = 0;
+    while (guard < 1000 && (expect_cmd.size() != 0 || expect_dout.size() != 0 || out_buffer[0].size() != 0
+           || out_buffer[1].size() != 0)) begin
+      @(posedge usb_clk);
+      guard++;
+    end
+    checks++;
+    if (out_buffer[0].size() != 0 || out_buffer[1].size() != 0 || expect_cmd.size() != 0 || expect_dout.size() != 0) begin
+      fail($sformatf("transfer of %0d bus words left %0d in pipe 0 and %0d in pipe 3, %0d and %0d words due",
+                     bus_words, out_buffer[0].size(), out_buffer[1].size(), expect_cmd.size(), expect_dout.size()));
+    end
+    whole_words = 1'b0;
+    settle(20);
+  endtask
+
   // Reset sweep across one word's crossing
   localparam int KIND_CMD   = 0;
   localparam int KIND_DOUT  = 1;
@@ -681,6 +765,10 @@ module usb_cdc_tb;
         din_data  <= {2'b00, 32'(din_serial) ^ 32'ha5a5_0000};
       end
       KIND_FLUSH: begin
+        stat_serial = stat_serial + 1;
+        stat_valid  <= 1'b1;
+        stat_wready <= 1'b1;
+        stat_data   <= {1'b1, 8'h07, 8'h00, stat_serial[15:0]};
         dout_flush_req <= 1'b1;
         flush_phase = 1;
       end
@@ -781,6 +869,7 @@ module usb_cdc_tb;
     usb_rst_n = 1'b0;
     core_rst_n = 1'b0;
     stat_valid = 1'b0;
+    stat_wready = 1'b0;
     din_valid = 1'b0;
     dout_flush_req = 1'b0;
     flush_phase = 0;
@@ -965,6 +1054,40 @@ module usb_cdc_tb;
     flush_data_out();
     drain_all();
     settle(50);
+
+    // Whole words of every length against a stopped core side: no half word stays behind.
+    // The traffic before may have left a lone bus word in an out pipe, so this starts from a reset.
+    start_reset(1);
+    end_reset(1);
+    for (int take_edge = 20; take_edge <= 120; take_edge++) begin
+      for (int bus_words = 24; bus_words <= 56; bus_words += 2) whole_word_transfer(bus_words, take_edge);
+    end
+
+    // Write Ready held behind a full pipe 1 when the flush comes: the data-out pktend waits for it
+    for (int round = 0; round < 4; round++) begin
+      host_in_percent[0] = 0;
+      host_in_percent[1] = 100;
+      in_capacity[0] = 4 + 4 * round;
+      in_capacity[1] = 64;
+      host_out_percent[1] = 100;
+      out_source[1] = 1000000;
+      out_capacity = 64;
+      stat_percent = 60;
+      din_percent = 0;
+      traffic_on = 1'b1;
+      repeat (200) @(posedge usb_clk);
+      stat_percent = 0;
+      fork
+        flush_data_out();
+        begin
+          repeat (300) @(posedge usb_clk);
+          host_in_percent[0] = 100;
+        end
+      join
+      out_source[1] = 0;
+      drain_all();
+      settle(50);
+    end
 
     // Resets in mid traffic, each order, then traffic again
     for (int round = 0; round < 6; round++) begin
