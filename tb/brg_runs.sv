@@ -1989,6 +1989,154 @@ module brg_runs (
     foreach (list[i]) await(list[i]);
   endtask
 
+  // ------------------------------------------------------------------
+  // din_discard: DATA frames that use a grant and are discarded for their
+  // header or descriptor must give the data-in slot back
+
+  // A run that has already failed stops here, so that a hang is not drained
+  task automatic stop_if_failed();
+    if (errors == 0) return;
+    $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic run_din_discard();
+    int unsigned kinds[4] = '{INJ_DATA_SOURCE, INJ_DATA_DESCRIPTOR, INJ_DATA_FILL, INJ_DATA_HEADER_CRC};
+    string reasons[4] = '{"another target's address in h1", "descriptor bit 0 set", "2 fill bytes in h2",
+                          "a bit error in h0"};
+    brg_cmd c;
+    brg_sas_frame f;
+    bit [31:0] payload[$];
+    bit [31:0] value;
+    realtime limit;
+
+    // The spoiled copy of the first frame takes the read's only grant
+    foreach (kinds[k]) begin
+      c = new_read(fresh_tag(), 7 - k, 4096);
+      c.inject = kinds[k];
+      c.inject_frame = 0;
+      host.send(c);
+      limit = $realtime + 100000.0;
+      while (!c.done && $realtime < limit) #(100.0);
+      if (!c.done)
+        fail($sformatf("%s: no further GRANT(%0d) after a DATA frame discarded for %s (%0d unused grants, %0d frames wait)",
+                       c.name(), c.target, reasons[k], dev.targets[c.target].grants, dev.targets[c.target].queue.size()));
+      check_counters();
+    end
+
+    // A target in recovery has two DATA frames of an old command ahead of its
+    // RESPONSE to the I_T NEXUS RESET, the first with a bad h1
+    dev.targets[3].hold_recovery = 1;
+    soft_reset(SAS_RESET, 0);
+    limit = $realtime + 100000.0;
+    while (!dev.targets[3].recovery_reply_held && $realtime < limit) #(200.0);
+    if (!dev.targets[3].recovery_reply_held) fail("target 3 got no I_T NEXUS RESET after the SAS reset");
+    for (int i = 0; i < 256; i++) payload.push_back(32'hA5A5_0000 + i);
+    for (int i = 0; i < 2; i++) begin
+      f = build_frame(3, FT_DATA, 16'd5, 32'(1024 * i), payload);
+      if (i == 0) begin
+        f.words[2] = {8'h00, target_address(4)};
+        recrc(f);
+      end
+      f.use_grant = 1;
+      f.injected = 1;
+      dev.targets[3].put(f, null);
+      refm.discard_count++;
+    end
+    dev.targets[3].release_recovery();
+    limit = $realtime + 60000.0;
+    while (dev.targets[3].queue.size() != 0 && $realtime < limit) #(200.0);
+    if (dev.targets[3].queue.size() != 0)
+      fail($sformatf("target 3 in recovery got no grant after a DATA frame discarded for its h1; %0d frames wait, its RESPONSE among them",
+                     dev.targets[3].queue.size()));
+    wait_recovery();
+    reg_read(REG_STATUS, value);
+    if (value[11]) fail($sformatf("STATUS %08h: target 3 still in nexus recovery", value));
+    stop_if_failed();
+    c = new_read(fresh_tag(), 3, 4096);
+    host.send(c);
+    await(c, 100000.0);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // abort_issuing: ABORT TASK for a read whose issue starts when the read
+  // ahead of it answers, while long writes keep the SAS transmit port busy
+
+  bit load_on;
+  int load_threads;
+
+  task automatic write_load(int t);
+    load_threads++;
+    while (load_on) begin
+      brg_cmd w = new_write(fresh_tag(), t, 32768);
+      host.send(w);
+      await(w, 2.0e6);
+    end
+    load_threads--;
+  endtask
+
+  task automatic run_abort_issuing();
+    brg_cmd first;
+    brg_cmd second;
+    brg_cmd abort;
+    brg_cmd never_issued[$];
+    realtime sent_ns;
+    int freed = 0;
+    int ahead = 0;
+    int behind = 0;
+
+    sas_tx_rdy_drop_percent = 7;
+    load_on = 1;
+    fork
+      write_load(7);
+    join_none
+    #(20000.0);
+
+    // The abort follows the first read's RESPONSE by 0 to 1,200 ns
+    for (int attempt = 0; attempt < 41 && errors == 0; attempt++) begin
+      first = new_read(fresh_tag(), 4, 1024, 0);
+      first.hold = 1;
+      host.send(first);
+      await_issued(first);
+      second = new_read(fresh_tag(), 4, 1024, 0);
+      second.hold = 1;
+      second.abort_race = 1;
+      second.abort_code = attempt % 2 ? RC_FAILED : RC_COMPLETE;
+      host.send(second);
+      while (host.out_pipe[0].size() != 0) #(50.0);
+      #(1500.0);
+      if (second.issued) fail($sformatf("%s issued while %s holds target 4", second.name(), first.name()));
+
+      first.hold = 0;
+      while (!first.responded) #(1.0);
+      #(30.0 * attempt);
+      abort = new_tmf(fresh_tag(), 4, TMF_ABORT_TASK, second.tag);
+      sent_ns = $realtime;
+      host.send(abort);
+      await(abort, 50000.0);
+      await(first, 50000.0);
+      #(3000.0);
+
+      // Either never issued, or its COMMAND frame ahead of the TASK frame
+      if (!abort.done) break;
+      if (second.issued && !second.task_seen) fail($sformatf("%s: COMMAND frame but no TASK frame after %s", second.name(), abort.name()));
+      if (!second.issued) begin
+        freed++;
+        never_issued.push_back(second);
+      end
+      else if (second.issued_ns < sent_ns) ahead++;
+      else behind++;
+    end
+    note($sformatf("abort_issuing: %0d freed as never issued, %0d issued before the abort was sent, %0d after", freed, ahead, behind));
+    foreach (never_issued[i])
+      if (never_issued[i].issued) fail($sformatf("COMMAND frame for %s after its abort was answered as never issued", never_issued[i].name()));
+    stop_if_failed();
+    load_on = 0;
+    while (load_threads > 0) #(500.0);
+    sas_tx_rdy_drop_percent = 0;
+  endtask
+
   initial begin
     string test;
     int unsigned value;
@@ -2014,6 +2162,10 @@ module brg_runs (
       "reset_all": run_reset_all();
       "regs": run_regs();
       "sas_start": run_sas_start();
+      "din_discard": run_din_discard();
+      "abort_issuing": run_abort_issuing();
+      "dout_split": run_dout_split();
+      "dout_pktend": run_dout_pktend();
       default: begin
         fail($sformatf("no run named %s", test));
         $finish;
@@ -2021,4 +2173,174 @@ module brg_runs (
     endcase
     finish_run();
   end
+
+  // ------------------------------------------------------------------
+  // Out pipes stopped with little left in them
+
+  // Waits until the bridge has read nothing from an out pipe for 2 us
+  task automatic await_out_idle(int pipe);
+    int left = host.out_pipe[pipe].size();
+    realtime moved_ns = $realtime;
+    while ($realtime - moved_ns < 2000.0 && host.out_pipe[pipe].size() != 0) begin
+      #(100.0);
+      if (host.out_pipe[pipe].size() != left) begin
+        left = host.out_pipe[pipe].size();
+        moved_ns = $realtime;
+      end
+    end
+  endtask
+
+  task automatic await_write(brg_cmd c);
+    await(c, 150000.0);
+    if (!c.done)
+      fail($sformatf("%s hangs: the drive took %0d bytes, %0d bus words left in pipe 3", c.name(), c.out_received,
+                     host.out_pipe[3].size()));
+  endtask
+
+  // The drive's port stops taking frames right after a write's first
+  // XFER_RDY, so the bridge stages that window, fills the data-out FIFO and
+  // stops reading pipe 3 a fixed number of words after the window. Windows
+  // that step by one word move that stop against the bridge's turns on the
+  // port, and lengths just past it put the transfer's last word at the stop.
+  task automatic run_dout_split();
+    brg_cmd c;
+    brg_cmd list[$];
+    int count;
+    int window_last = 128;
+
+    void'($value$plusargs("window_last=%d", window_last));
+
+    // A write of 5,180 bytes held from its XFER_RDY until pipe 3 stops
+    c = new_write(fresh_tag(), 0, 5180);
+    host.send(c);
+    while (c.first_xfer_ns == 0) #(5.0);
+    sas_tx_rdy_hold = 1;
+    while (!c.write_ready) #(10.0);
+    await_out_idle(3);
+    note($sformatf("%s: pipe 3 stopped with %0d bus words left", c.name(), host.out_pipe[3].size()));
+    #(5000.0);
+    sas_tx_rdy_hold = 0;
+    await_write(c);
+
+    // Short first windows, with task management turns between the data-out turns
+    for (int window = 4; window <= window_last; window += 4) begin
+      for (int extra = 60; extra <= 72; extra += 4) begin
+        c = new_write(fresh_tag(), count % TARGETS, window + extra, window);
+        count++;
+        host.send(c);
+        while (c.first_xfer_ns == 0) #(5.0);
+        sas_tx_rdy_hold = 1;
+        while (!c.write_ready) #(10.0);
+        list.delete();
+        for (int i = 0; i < 2; i++) begin
+          list.push_back(new_tmf(fresh_tag(), (count + i) % TARGETS, TMF_ABORT_TASK, 16'h7777));
+          host.send(list[i]);
+        end
+        await_out_idle(3);
+        if (host.out_pipe[3].size() != 0)
+          note($sformatf("%s, first window %0d: pipe 3 stopped with %0d bus words left", c.name(), window, host.out_pipe[3].size()));
+        sas_tx_rdy_hold = 0;
+        await_write(c);
+        foreach (list[i]) await(list[i]);
+      end
+    end
+
+    // Command and Task Management IUs pile up in pipe 0 while the status pipe
+    // and the drives' port are held, until the bridge stops reading it
+    for (int round = 0; round < 4; round++) begin
+      list.delete();
+      usb_hold_in[1] = 1;
+      sas_tx_rdy_hold = 1;
+      for (int i = 0; i < 64 && host.out_pipe[0].size() == 0; i++) begin
+        if ((i + round) % 3 == 0) c = new_tmf(fresh_tag(), i % TARGETS, TMF_ABORT_TASK, 16'h7000 + 16'(i));
+        else c = new_nodata(fresh_tag(), i % TARGETS);
+        list.push_back(c);
+        host.send(c);
+        await_out_idle(0);
+      end
+      note($sformatf("pipe 0 stopped with %0d bus words left after %0d IUs", host.out_pipe[0].size(), list.size()));
+      #(2000.0);
+      usb_hold_in[1] = 0;
+      sas_tx_rdy_hold = 0;
+      foreach (list[i]) await(list[i], 100000.0);
+      if (host.out_pipe[0].size() != 0) fail($sformatf("%0d bus words stranded in pipe 0", host.out_pipe[0].size()));
+    end
+  endtask
+
+  // A data-out binding ends while its Write Ready IU waits behind a full
+  // status pipe: by the drive's RESPONSE before any data, by ABORT TASK and
+  // by SAS_RESET. The pktend that ends the transfer must follow the Write
+  // Ready, and no word of the ended write may reach the next one.
+  task automatic run_dout_pktend();
+    brg_cmd c;
+    brg_cmd t1;
+    brg_cmd next;
+    brg_cmd fill[$];
+    realtime edge_ns;
+
+    int only = -1;
+
+    exact_discards = 0;
+    void'($value$plusargs("way=%d", only));
+    usb_capacity[1] = 24;
+    for (int way = 0; way < 3; way++) begin
+      if (only >= 0 && way != only) continue;
+
+      // Three Sense IUs fill the status pipe
+      usb_drain[1] = 0;
+      fill.delete();
+      for (int i = 0; i < 3; i++) begin
+        fill.push_back(new_nodata(fresh_tag(), 1 + i));
+        host.send(fill[i]);
+      end
+      foreach (fill[i]) await(fill[i]);
+
+      // The write is bound and its Write Ready waits
+      c = new_write(fresh_tag(), 0, 480);
+      c.build_cdb(8'h55);
+      c.write = 1;
+      if (way == 0) begin
+        c.respond_before_data = 1;
+        give_sense(c, ST_CHECK_CONDITION, 16);
+      end
+      host.send(c);
+      while (c.first_xfer_ns == 0) #(20.0);
+      #(1000.0);
+
+      case (way)
+        0: begin
+          while (!c.responded) #(20.0);
+          #(2000.0);
+          usb_drain[1] = 4;
+        end
+        1: begin
+          t1 = new_tmf(fresh_tag(), 0, TMF_ABORT_TASK, c.tag);
+          host.send(t1);
+          while (!c.task_seen) #(20.0);
+          #(3000.0);
+          usb_drain[1] = 4;
+          await(t1);
+        end
+        default: begin
+          edge_ns = soft_edge_ns;
+          fork
+            soft_reset(SAS_RESET, 0);
+            begin
+              while (soft_edge_ns == edge_ns) #(10.0);
+              #(300.0);
+              usb_drain[1] = 4;
+            end
+          join
+          wait_recovery();
+        end
+      endcase
+      await(c);
+
+      // The next write to another drive gets only its own words
+      next = new_write(fresh_tag(), 4 + way, 2048);
+      host.send(next);
+      await_write(next);
+    end
+    usb_capacity[1] = 2048;
+  endtask
 endmodule

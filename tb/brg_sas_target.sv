@@ -98,6 +98,10 @@ package brg_sas_target_pkg;
         INJ_RESP_LENGTH: begin
           s.words[11] = 32'd18;
         end
+        INJ_DATA_SOURCE: s.words[2] = {8'h00, target_address((f.target + 1) % TARGETS)};
+        INJ_DATA_DESCRIPTOR: s.words[0][0] = 1'b1;
+        INJ_DATA_FILL: s.words[3][1:0] = 2'd2;
+        INJ_DATA_HEADER_CRC: s.words[1] ^= 32'h0000_0010;
         INJ_RESP_LONG: begin
           bit [31:0] crc = s.words.pop_back();
           repeat (252) s.words.push_back(32'h0);
@@ -105,9 +109,11 @@ package brg_sas_target_pkg;
         end
         default: ;
       endcase
-      if (how != INJ_RESP_CRC && how != INJ_DATA_CRC && how != INJ_XFER_CRC) recrc(s);
-      else refm.crc_count++;
-      if (how != INJ_RESP_CRC && how != INJ_DATA_CRC && how != INJ_XFER_CRC) refm.discard_count++;
+      if (how inside {INJ_RESP_CRC, INJ_DATA_CRC, INJ_XFER_CRC, INJ_DATA_HEADER_CRC}) refm.crc_count++;
+      else begin
+        recrc(s);
+        refm.discard_count++;
+      end
       seal(s);
       return s;
     endfunction
@@ -362,6 +368,10 @@ package brg_sas_target_pkg;
             c.window_got = 0;
             queue_xfer_rdy(c);
             c.phase = PH_DATA;
+            if (c.respond_before_data) begin
+              c.phase = PH_RESPOND;
+              c.due_ns = now + c.response_delay_ns;
+            end
           end
           else begin
             c.phase = PH_RESPOND;
@@ -388,7 +398,9 @@ package brg_sas_target_pkg;
         for (int i = 0; i < bytes; i += 4) payload.push_back(data_word(c.id, offset + i, 0));
         f = build_frame(index, FT_DATA, 16'(c.sas_tag), 32'(offset), payload);
         f.use_grant = 1;
-        if (offset / c.frame_bytes == c.inject_frame) put_with_injections(f, c, INJ_DATA_CRC | INJ_DATA_OFFSET);
+        if (offset / c.frame_bytes == c.inject_frame)
+          put_with_injections(f, c, INJ_DATA_CRC | INJ_DATA_OFFSET | INJ_DATA_SOURCE | INJ_DATA_DESCRIPTOR | INJ_DATA_FILL
+                                    | INJ_DATA_HEADER_CRC);
         else put(f, c);
       end
     endfunction

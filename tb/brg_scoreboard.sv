@@ -92,6 +92,8 @@ package brg_scoreboard_pkg;
         return;
       end
       if (late(c)) fail($sformatf("Response IU for %s after the reset that ended it", c.name()));
+      // An abort that met its command's issue: freed as never issued unless the drive saw the TASK frame
+      if (c.managed != null && c.managed.abort_race && !c.managed.task_seen) c.exp_code = RC_COMPLETE;
       if (code != c.exp_code) fail($sformatf("%s: response code %02h, expected %02h", c.name(), code, c.exp_code));
       if (c.managed != null && c.managed.aborted && c.managed.done)
         fail($sformatf("%s got a Sense IU although %s aborted it", c.managed.name(), c.name()));
@@ -267,6 +269,7 @@ package brg_scoreboard_pkg;
         if (c.write) begin
           asked = 0;
           foreach (c.windows[k]) asked += c.windows[k];
+          if (c.respond_before_data) asked = 0;
           if (c.issued && c.out_received != asked)
             fail($sformatf("%s: target took %0d data-out bytes, asked for %0d", c.name(), c.out_received, asked));
           if (c.write_ready && !c.out_ended) fail($sformatf("%s: data-out transfer never ended", c.name()));

@@ -142,6 +142,7 @@ package brg_tb_pkg;
   realtime core_rise_ns;
   real core_period_ns;
   int sas_tx_rdy_drop_percent;
+  bit sas_tx_rdy_hold;
   bit sas_hold_paused;
   bit sas_paused_seen;
   int unsigned progress;
@@ -256,6 +257,10 @@ package brg_tb_pkg;
   localparam int unsigned INJ_XFER_CRC = 1 << 12;
   localparam int unsigned INJ_TMF_TAG = 1 << 13;
   localparam int unsigned INJ_XFER_TYPE = 1 << 14;
+  localparam int unsigned INJ_DATA_SOURCE = 1 << 15;
+  localparam int unsigned INJ_DATA_DESCRIPTOR = 1 << 16;
+  localparam int unsigned INJ_DATA_FILL = 1 << 17;
+  localparam int unsigned INJ_DATA_HEADER_CRC = 1 << 18;
 
   // A good frame follows its spoiled copies only after this pause, so that a
   // copy the bridge wrongly took shows at the host
@@ -301,11 +306,13 @@ package brg_tb_pkg;
     bit [7:0] abort_code;
     bit abort_hold;
     bit stale_after_abort;
+    bit abort_race;
     int unsigned inject;
     int inject_frame;
     int bad_responses[$];
     int pause_response_at = -1;
     int throttle_at = -1;
+    bit respond_before_data;
 
     // Prediction
     expect_e expect_kind = EXPECT_NONE;

@@ -84,6 +84,7 @@ module sas_dev_model (
       low_cycles--;
       tx_rdy <= low_cycles == 0;
     end
+    else if (sas_tx_rdy_hold) tx_rdy <= 0;
     else if (sas_tx_rdy_drop_percent > 0 && chance(sas_tx_rdy_drop_percent)) begin
       low_cycles = rnd_range(1, 6);
       tx_rdy <= 0;

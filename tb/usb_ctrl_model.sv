@@ -141,7 +141,10 @@ module usb_ctrl_model (
       if (sample_pktend_n === 1'b0 && sample_wr_n !== 1'b0) begin
         if (sample_rd_n === 1'b0) fail("usb_pktend_n_o low together with usb_rd_n_o");
         else if (pipe == 0) fail("pktend on the command pipe");
-        else if (pipe == 3) host.dataout_pktend();
+        else if (pipe == 3) begin
+          if (host.dout_current == null) fail("pktend on pipe 3 before the bound write's Write Ready IU was pushed into pipe 1");
+          host.dataout_pktend();
+        end
         else begin
           if (pipe == 2) host.data_in_pktend();
           if (open_words[pipe] > 0) commit(pipe, 0);
