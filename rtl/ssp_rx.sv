@@ -322,8 +322,10 @@ module ssp_rx (
   end
 
   // Data-in slot, looked up in the cycle after the header of a DATA frame has
-  // passed, and taken only if one is reserved for the target
-  assign claim = body & (pos == POS_H5) & (kind == KIND_DATA) & ~bad & (in_word[1:0] == 2'b00);
+  // passed, and taken only if one is reserved for the target. A frame that failed a
+  // descriptor or header check takes it too, because the device spent the grant of
+  // the descriptor's target on it. It is then offered with fr_ok = 0 to return the slot.
+  assign claim = body & (pos == POS_H5) & (kind == KIND_DATA);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
