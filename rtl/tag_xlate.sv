@@ -1345,11 +1345,18 @@ module tag_xlate #(
   assign cf_open        = !cf_valid && !cf_reserved && sas_up && sas_start;
   assign cf_load_clear  = cf_open && clear_found;
   assign cf_load_itnr   = cf_open && !clear_found && itnr_found;
-  assign cf_load_abort  = cf_open && !clear_found && !itnr_found && abort_found;
-  assign cf_reserve_gnt = cf_open && !clear_found && !itnr_found && !abort_found && is_state == IS_RESERVE && !is_killed;
+
+  // A parked command is already ST_ISSUED while it waits here, and an ABORT TASK may
+  // name it. Its COMMAND frame therefore takes the port ahead of any ABORT TASK, so that
+  // the target never gets the TASK frame first.
+  logic reserve_first;
+
+  assign reserve_first  = is_state == IS_RESERVE && !is_killed;
+  assign cf_load_abort  = cf_open && !clear_found && !itnr_found && abort_found && !reserve_first;
+  assign cf_reserve_gnt = cf_open && !clear_found && !itnr_found && reserve_first;
   assign cf_load_new    = cf_open && !clear_found && !itnr_found && !abort_found && is_state != IS_RESERVE
                        && ce_state == CE_CF && !ce_killed && !abort_all;
-  assign cf_load_parked = is_state == IS_LOAD && !is_killed;
+  assign cf_load_parked = is_state == IS_LOAD && !is_killed && !abort_all;
   assign cf_capture     = is_state == IS_READ && is_read_second;
   assign ce_cf_gnt      = cf_load_new;
 
@@ -1752,7 +1759,9 @@ module tag_xlate #(
     a_one_candidate: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(issued_cand));
   end
 
-  a_cam_in_time: assert property (@(posedge clk) disable iff (!rst_n) ce_state == CE_DECIDE |-> cam_hit_valid);
+  // The hit is a pulse in the first cycle of CE_DECIDE. A repeated decision uses the
+  // result that the CAM refreshes every cycle from the held key.
+  a_cam_in_time: assert property (@(posedge clk) disable iff (!rst_n) ce_state == CE_SEARCH |=> cam_hit_valid);
 
   a_no_slot_overflow: assert property (@(posedge clk) disable iff (!rst_n) 32'(slots_used) <= SLOTS);
 
