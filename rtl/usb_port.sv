@@ -6,6 +6,10 @@
 // the access went out one edge later, from the strobe flops themselves. Out-pipe
 // words are packed into 32-bit FIFO words upper half first, and in-pipe words
 // are unpacked the same way from two-entry buffers in front of their FIFOs.
+// Out pipes are read in whole 32-bit words: a word is started only with room for
+// both halves, and its lower half is read at the next edge that its flag allows,
+// because a lone bus word never raises the flag again. Only the data-out pktend,
+// which discards the rest of the host's transfer, may come before that lower half.
 module usb_port #(
   parameter int DEPTH_LOG2 = 4
 ) (
@@ -53,9 +57,10 @@ module usb_port #(
   localparam logic [1:0] PIPE_DIN  = 2'd2;
   localparam logic [1:0] PIPE_DOUT = 2'd3;
 
-  // Room is judged from the fill level one edge old. The FIFO must then hold
-  // the upper half in the packer, four reads in flight and the read launched
-  // now, which is three words.
+  localparam logic [7:0] WRITE_READY_ID = 8'h07;
+
+  // Room is judged from the fill level one edge old. The packer and the reads in
+  // flight then hold at most two whole words, and the word started now makes three.
   localparam logic [DEPTH_LOG2:0] ROOM_LIMIT = (DEPTH_LOG2 + 1)'(DEPTH - 3);
 
   // Access launched at the last edge, as the strobe flops show it
@@ -147,6 +152,25 @@ module usb_port #(
     end
   end
 
+  // Lower half owed on each out pipe, counting the read launched at the last edge
+  logic cmd_lower;
+  logic dout_lower;
+  logic cmd_lower_now;
+  logic dout_lower_now;
+
+  assign cmd_lower_now  = cmd_lower ^ (read_done & usb_addr == PIPE_CMD);
+  assign dout_lower_now = dout_lower ^ (read_done & usb_addr == PIPE_DOUT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_lower  <= 1'b0;
+      dout_lower <= 1'b0;
+    end else begin
+      cmd_lower  <= cmd_lower_now;
+      dout_lower <= dout_lower_now & ~flush_done;
+    end
+  end
+
   // Room in the out-pipe FIFOs
   logic cmd_room;
   logic dout_room;
@@ -209,6 +233,28 @@ module usb_port #(
     end
   end
 
+  // Write Ready written to pipe 1
+  // The host starts a data-out transfer only after its Write Ready, so the pktend
+  // that ends the transfer waits until that IU has gone out in full.
+  logic stat_first;
+  logic wready_out;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_first <= 1'b1;
+      wready_out <= 1'b0;
+    end else begin
+      if (stat_pop) begin
+        stat_first <= stat_head[32];
+      end
+      if (flush_done) begin
+        wready_out <= 1'b0;
+      end else if (stat_pop & stat_first & stat_head[31:24] == WRITE_READY_ID) begin
+        wready_out <= 1'b1;
+      end
+    end
+  end
+
   // Data-in buffer, likewise
   logic [33:0] din_head;
   logic [33:0] din_next;
@@ -263,23 +309,30 @@ module usb_port #(
   logic [3:0] work;
   logic [3:0] request;
 
-  assign flush_pending = flush_req & ~flush_ack & ~flush_done & ~(read_done & usb_addr[0]);
-  assign close_pending = din_has & din_word[33];
+  logic       cmd_read_ok;
+  logic       dout_read_ok;
 
-  assign work[PIPE_CMD]  = cmd_room;
+  assign flush_pending = flush_req & wready_out & ~flush_ack & ~flush_done & ~(read_done & usb_addr[0]);
+  assign close_pending = din_has & din_word[33];
+  assign cmd_read_ok   = cmd_room | cmd_lower_now;
+  assign dout_read_ok  = dout_room | dout_lower_now;
+
+  assign work[PIPE_CMD]  = cmd_read_ok;
   assign work[PIPE_STAT] = stat_has;
   assign work[PIPE_DIN]  = din_has;
-  assign work[PIPE_DOUT] = flush_pending | dout_room;
+  assign work[PIPE_DOUT] = flush_pending | dout_read_ok;
 
   assign request[PIPE_CMD]  = work[PIPE_CMD] & flag_q[PIPE_CMD];
   assign request[PIPE_STAT] = work[PIPE_STAT] & flag_q[PIPE_STAT];
   assign request[PIPE_DIN]  = work[PIPE_DIN] & (close_pending | flag_q[PIPE_DIN]);
-  assign request[PIPE_DOUT] = flush_pending | dout_room & flag_q[PIPE_DOUT];
+  assign request[PIPE_DOUT] = flush_pending | dout_read_ok & flag_q[PIPE_DOUT];
 
   // Turns
   // A turn ends after 32 words, when its pipe runs out of work, when its flag
-  // stopped an access, or after a lone pktend. The next turn starts in the
-  // same cycle, round robin after the pipe of the last one.
+  // stopped an access, or after a lone pktend, but never with a lower half owed
+  // unless the flag held it back. An out-pipe turn starts no word in its last
+  // cycle, so a turn that began with an owed lower half also stays within 32 words.
+  // The next turn starts in the same cycle, round robin after the pipe of the last one.
   logic       turn_valid;
   logic [1:0] turn_pipe;
   logic [5:0] turn_used;
@@ -287,6 +340,9 @@ module usb_port #(
   logic       turn_moved;
   logic [5:0] used_now;
   logic       turn_keep;
+  logic       turn_owed;
+  logic       turn_in;
+  logic       turn_room;
   logic [1:0] pick;
   logic       pick_valid;
   logic [1:0] pipe;
@@ -294,7 +350,10 @@ module usb_port #(
 
   assign turn_moved = read_done | write_done;
   assign used_now   = turn_used + 6'(turn_moved);
-  assign turn_keep  = turn_valid & ~(attempt & ~turn_moved) & ~alone_done & used_now < 6'(BURST) & work[turn_pipe];
+  assign turn_owed  = turn_pipe == PIPE_CMD & cmd_lower_now | turn_pipe == PIPE_DOUT & dout_lower_now;
+  assign turn_in    = turn_pipe == PIPE_STAT | turn_pipe == PIPE_DIN;
+  assign turn_room  = turn_owed | used_now < 6'(BURST - 1) | turn_in & used_now < 6'(BURST);
+  assign turn_keep  = turn_valid & ~(attempt & ~turn_moved) & ~alone_done & turn_room & work[turn_pipe];
 
   always_comb begin
     pick = turn_pipe;
@@ -329,7 +388,7 @@ module usb_port #(
   assign pipe_read  = pipe == PIPE_CMD | pipe == PIPE_DOUT;
   assign drive_ok   = usb_oe_n & ~gap;
   assign want_alone = pipe_valid & (pipe == PIPE_DOUT & flush_pending | pipe == PIPE_DIN & close_pending);
-  assign want_read  = pipe_valid & ~want_alone & ~write_on_pins & (pipe == PIPE_CMD ? cmd_room : pipe == PIPE_DOUT & dout_room);
+  assign want_read  = pipe_valid & ~want_alone & ~write_on_pins & (pipe == PIPE_CMD ? cmd_read_ok : pipe == PIPE_DOUT & dout_read_ok);
   assign want_turn  = pipe_valid & ~pipe_read & ~want_alone & work[pipe];
   assign want_write = want_turn & drive_ok;
 
