@@ -671,7 +671,7 @@ unless its opcode is one of these:
      - MODE SELECT (6), (10)
 
 At most one data-in candidate per target is issued, that is, has had its
-COMMAND frame sent and no RESPONSE yet. A further candidate for that target
+COMMAND frame queued for sending and no RESPONSE yet. A further candidate for that target
 waits, and its COMMAND frame goes out after the issued one's RESPONSE. A
 command that is not a candidate is issued at once, unless its target is in
 nexus recovery, in which case it waits too. A waiting command keeps its CDB in
@@ -719,7 +719,8 @@ leaves an empty transfer. The host ends that transfer on the read's Sense IU,
 on the Response IU of its abort, or when software resets the bridge.
 
 For a write, the bridge strobes the data-out pktend, which ends the host's
-transfer and discards any words that the target did not ask for. It discards
+transfer and discards any words that the target did not ask for. The pktend
+comes only after the command's Write Ready IU is in pipe 1. It discards
 whatever of that command is still in the bridge, then sends the Sense IU and
 frees the pipe. The next Write Ready is sent only after this.
 
@@ -766,7 +767,8 @@ Discards
 ~~~~~~~~
 
 A discarded frame's words are still taken, so the receive path never stalls
-on them. CRC errors are counted in CRC_COUNT and every other discard in
+on them. A discarded DATA frame still uses up a grant of the target in its
+descriptor, and the slot of that grant is returned. CRC errors are counted in CRC_COUNT and every other discard in
 DISCARD_COUNT. The bridge discards a frame with:
 
 * a bad CRC, a bad descriptor or an unknown frame type
@@ -1039,7 +1041,9 @@ An abort against a RESPONSE in flight
 
 An abort of a waiting command
    The command is freed at once, Response IU 00h, and no frame is sent. This
-   includes a command that waits for its target's nexus recovery.
+   includes a command that waits for its target's nexus recovery. A command
+   whose COMMAND frame is already queued is issued, and its COMMAND frame
+   goes out before the TASK frame.
 
 A RESPONSE against its own data-in
    The device keeps a target's frames in order, so the RESPONSE arrives after

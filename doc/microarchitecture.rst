@@ -110,14 +110,21 @@ USB crossing
      - ``usb_cdc`` to ``uas_rx``
      - Level, already synchronized to core_clk
 
-The data-out FIFO's free space is the credit. ``usb_port`` reads pipe 3 only
-while that FIFO can take every word it has in flight.
+The data-out FIFO's free space is the credit. ``usb_port`` reads pipes 0 and
+3 in whole 32-bit words. It starts a word only while the FIFO can take every
+word it has in flight and the new one, and reads the lower half at the next
+edge that the pipe's flag allows, whatever the room, the turn or a flush
+request, because a lone bus word left in a pipe never raises its flag again.
 
-On ``dout_flush_req`` = 1 the usb side stops reading pipe 3, lets reads in
-flight land in the FIFO, drives the data-out pktend once (``usb_addr`` = 3,
-``usb_rd_n`` = ``usb_wr_n`` = 1, ``usb_pktend_n`` = 0) and then raises
-``dout_flush_ack``. It lowers the acknowledge after the request falls, and it
-never reads pipe 3 while the request is high.
+On ``dout_flush_req`` = 1 the usb side starts no more words on pipe 3, lets
+reads in flight land in the FIFO, and waits until the first word of a Write
+Ready IU has been written to pipe 1 since the last pktend, because the host
+starts a data-out transfer only after its Write Ready. It then drives the
+data-out pktend once (``usb_addr`` = 3, ``usb_rd_n`` = ``usb_wr_n`` = 1,
+``usb_pktend_n`` = 0) and raises ``dout_flush_ack``. It lowers the acknowledge
+after the request falls. Every binding that ends has had its Write Ready
+loaded, since ``rdy_sched`` binds a write only when it loads the IU and never
+cancels a loaded one.
 
 ``uas_tx`` reports a close done only after ``din_closed``, so the Sense IU
 that follows can never reach the controller before the last data-in word.
@@ -353,7 +360,8 @@ Received frames
    * - ``dslot_target``
      - 3
      - ``ssp_rx`` to ``tag_xlate``
-     - Target of the DATA header just received
+     - Target in the descriptor of the DATA frame just received, whatever
+       its header checks found
    * - ``dslot_valid``, ``dslot_slot``
      - 1, 3
      - ``tag_xlate`` to ``ssp_rx``
@@ -382,10 +390,13 @@ Received frames
 
 ``ssp_rx`` checks the descriptor, the header (OWN_ADDR, TARGET_ADDR of the
 descriptor's target, frame type, lengths in whole words, payload length) and
-the CRC. It counts CRC errors and the frames that its own checks drop. A frame
-with a bad CRC or header is still presented with ``fr_ok`` = 0 when it had
-taken a data-in slot or a record, so that ``tag_xlate`` can release them, and
-is otherwise dropped. ``ssp_rx`` may receive the next frame's words while
+the CRC. It counts CRC errors and the frames that its own checks drop. Every
+DATA frame that reaches h5 takes the slot reserved for its descriptor's
+target, if there is one, also when its descriptor or header failed a check,
+because the device spent that target's grant on it. A frame with a bad CRC or
+header is still presented with ``fr_ok`` = 0 when it had taken a data-in slot
+or a record, so that ``tag_xlate`` can release them, and is otherwise
+dropped. ``ssp_rx`` may receive the next frame's words while
 ``fr_valid`` waits, but presents no second frame before the first is
 accepted. While it waits for a record grant it stalls its input.
 
