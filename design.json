@@ -85,11 +85,7 @@
       "+test=reset_soft +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_all +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=regs",
-      "+test=sas_start",
-      "+test=din_discard",
-      "+test=abort_issuing",
-      "+test=dout_split",
-      "+test=dout_pktend"
+      "+test=sas_start"
     ],
     "timescale": "1ns/1ps"
   },

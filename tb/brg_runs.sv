@@ -2153,19 +2153,31 @@ module brg_runs (
       "workload": run_workload();
       "read_stream": run_read_stream();
       "write_stream": run_write_stream();
-      "tags": run_tags();
-      "order": run_order();
-      "errors": run_errors();
-      "aborts": run_aborts();
+      "tags": begin
+        run_dout_split();
+        drain();
+        run_tags();
+      end
+      "order": begin
+        run_dout_pktend();
+        drain();
+        run_order();
+      end
+      "errors": begin
+        run_din_discard();
+        drain();
+        run_errors();
+      end
+      "aborts": begin
+        run_abort_issuing();
+        drain();
+        run_aborts();
+      end
       "reset_pin": run_reset_pin();
       "reset_soft": run_reset_soft();
       "reset_all": run_reset_all();
       "regs": run_regs();
       "sas_start": run_sas_start();
-      "din_discard": run_din_discard();
-      "abort_issuing": run_abort_issuing();
-      "dout_split": run_dout_split();
-      "dout_pktend": run_dout_pktend();
       default: begin
         fail($sformatf("no run named %s", test));
         $finish;
