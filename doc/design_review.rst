@@ -368,8 +368,9 @@ covered" means that no such run exists yet.
      - Release 1.1's own configuration has not run as a whole. Only its
        frozen and logic groups ran.
      - low
-     - None in release 2.1. It stays listed among the known weaknesses
-       until a run is made.
+     - None. From release 2.2 the tree builds one layout, and
+       ``make signoff-1.1`` exists only at ``a35581b``, the last commit that
+       builds 1.1. It stays listed among the known weaknesses.
      - Not yet covered
    * - Q1
      - The design record was shared by every release's configuration and
@@ -379,12 +380,11 @@ covered" means that no such run exists yet.
        would fail, the new flip-flop would match no register, and the bench
        would fail on the netlist.
      - high
-     - Release 2.1 has a design record of its own that names patched copies
+     - Release 2.1 had a design record of its own that named patched copies
        of the RTL, the testbench and the reference model under the build
-       folder, and make applies the patches before any check of 2.1 reads
-       them. Each configuration names its own record.
-     - Sign-off's bench, rtl, equiv and mutants checks of release 2.1, and
-       ``make equivalence-2.1``
+       folder (``eco/``, built at ``a35581b``). From release 2.2 the bit is
+       in ``rtl/`` and the one design record names it.
+     - Sign-off's bench, rtl, equiv and mutants checks of each release
    * - Q2
      - A new ID breaks the start-up sequence that must still work: software
        of 2.0 checks ID exactly, stops before it writes the addresses, and
@@ -394,21 +394,22 @@ covered" means that no such run exists yet.
        addresses are written and reading bit 3 back, and a SAS_RESET or
        CORE_RESET write also sets the bit.
      - ``+test=sas_start`` (the 2.0 sequence and the probing sequence) on
-       the patched RTL and, in sign-off's gatesim, on the ECO netlist
+       the RTL and, in sign-off's gatesim, on the netlist
    * - Q3
      - The routed ECO stage of 2.0 repairs and sizes cells, and the ECO
        cases start from the detail-routed database, so an ECO run from there
        would count every repair that lands differently against the goals of
        no cell added, moved or resized.
      - low
-     - The 2.1 ECO runs on 2.0's final filled database, the one that the
+     - The 2.1 ECO ran on 2.0's final filled database, the one that the
        frozen table starts from, with no repair or legalization step.
+       Release 2.2 is a new layout and has no frozen table.
      - The frozen check of release 2.1 (0 cells added, removed, resized or
        moved, and 26 nets rerouted, the ECO's own plan)
    * - Q4
      - Release 2.1 cannot reach SIGNOFF PASS on the data pads, and each
        configuration's miss is listed under its own name.
      - low
-     - The data pads' row is listed under 2.1's name, and 2.1 stays open on
-       the same items as 2.0.
-     - The whole sign-off of release 2.1
+     - The data pads' row is listed under each configuration's name, and
+       every release stays open on the same items.
+     - The whole sign-off of releases 2.1 and 2.2
