@@ -2202,25 +2202,60 @@ module brg_runs (
     end
   endtask
 
-  task automatic await_write(brg_cmd c);
-    await(c, 150000.0);
+  task automatic await_write(brg_cmd c, real timeout_ns = 150000.0);
+    await(c, timeout_ns);
     if (!c.done)
       fail($sformatf("%s hangs: the drive took %0d bytes, %0d bus words left in pipe 3", c.name(), c.out_received,
                      host.out_pipe[3].size()));
   endtask
 
-  // The drive's port stops taking frames right after a write's first
-  // XFER_RDY, so the bridge stages that window, fills the data-out FIFO and
-  // stops reading pipe 3 a fixed number of words after the window. Windows
-  // that step by one word move that stop against the bridge's turns on the
-  // port, and lengths just past it put the transfer's last word at the stop.
+  // Pipe 3 must never be left with half a word. A 32-bit word taken from the
+  // data-out FIFO just as the port stops on room lets reading restart while
+  // the last reads still land, so first a one-word window is timed against
+  // that stop. Then the drive's port is held after a first XFER_RDY, with the
+  // length of the fault report and with short first windows.
   task automatic run_dout_split();
     brg_cmd c;
     brg_cmd list[$];
     int count;
     int window_last = 128;
 
+    int lead_first = 960;
+    int lead_last = 1080;
+    int lead_step = 2;
+    int tail_first = 16;
+    int tail_last = 19;
+    int failed;
+
     void'($value$plusargs("window_last=%d", window_last));
+    void'($value$plusargs("lead_first=%d", lead_first));
+    void'($value$plusargs("lead_last=%d", lead_last));
+    void'($value$plusargs("lead_step=%d", lead_step));
+    void'($value$plusargs("tail_first=%d", tail_first));
+    void'($value$plusargs("tail_last=%d", tail_last));
+
+    // Windows of 16 bytes, one word and the tail. The tail goes into pipe 3
+    // a lead after the drive has the first window, so that it fills the FIFO
+    // while the second window's XFER_RDY arrives, and the lead steps by a
+    // fifth of a USB cycle.
+    host.dout_first_bytes = 16;
+    failed = errors;
+    for (int tail = tail_first; tail <= tail_last && errors == failed; tail++) begin
+      for (int lead = lead_first; lead <= lead_last && errors == failed; lead += lead_step) begin
+        c = new_write(fresh_tag(), count % TARGETS, 16 + 4 * tail);
+        count++;
+        c.windows = '{16, 4, 4 * tail - 4};
+        c.window_delay_ns = 1000.0;
+        host.send(c);
+        while (c.window == 0) #(1.0);
+        #(lead * 1.0);
+        host.push_dataout_rest();
+        await_write(c, 20000.0);
+        if (errors != failed) note($sformatf("%s hung with a tail of %0d words, pushed %0d ns after window 0", c.name(), tail, lead));
+      end
+    end
+    host.dout_first_bytes = 0;
+    if (errors != failed) return;
 
     // A write of 5,180 bytes held from its XFER_RDY until pipe 3 stops
     c = new_write(fresh_tag(), 0, 5180);

@@ -22,6 +22,11 @@ package brg_usb_host_pkg;
 
     brg_cmd dout_current;
 
+    // Data-out bytes put into pipe 3 at the Write Ready (0 for the whole
+    // length); a run puts the rest in later with push_dataout_rest
+    int dout_first_bytes = 0;
+    int dout_next_offset;
+
     // Throughput windows, in payload bytes at the pins
     longint unsigned din_bytes;
     longint unsigned dout_bytes;
@@ -193,7 +198,15 @@ package brg_usb_host_pkg;
       if (out_pipe[3].size() != 0) fail("data-out pipe still holds words of an ended transfer");
       out_pipe[3].delete();
       dout_current = c;
-      for (int offset = 0; offset < c.length; offset += 4) push_word(3, data_word(c.id, offset, 1));
+      dout_next_offset = dout_first_bytes > 0 && dout_first_bytes < c.length ? dout_first_bytes : c.length;
+      for (int offset = 0; offset < dout_next_offset; offset += 4) push_word(3, data_word(c.id, offset, 1));
+    endfunction
+
+    function void push_dataout_rest();
+      if (dout_current == null) return;
+      for (int offset = dout_next_offset; offset < dout_current.length; offset += 4)
+        push_word(3, data_word(dout_current.id, offset, 1));
+      dout_next_offset = dout_current.length;
     endfunction
 
     // The USB side was reset: the host drops its pipes and open transfers

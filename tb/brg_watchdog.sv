@@ -4,7 +4,7 @@ module brg_watchdog;
   import brg_tb_pkg::*;
   import brg_env_pkg::*;
 
-  real limit_ns = 3.0e6;
+  real limit_ns = 5.0e6;
   real stall_ns = 300.0e3;
 
   initial begin
