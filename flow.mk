@@ -63,7 +63,7 @@ $(eval $(call stamp_rule,4_power,$(BRG_BUILD)/3_keepout.odb $(call stage_inputs,
 $(eval $(call stamp_rule,5_scan,$(BRG_BUILD)/4_power.odb $(call stage_inputs,scan_swap),$(call stage_command,scan_swap)))
 global_place_command := $(call stage_from,global_place,5_spares)
 detail_route_command := $(call stage_from,detail_route,10_decap)
-fill_command := $(call stage_from,fill,12_eco)
+fill_command := $(call stage_command,fill)
 $(eval $(call stamp_rule,5_spares,$(BRG_BUILD)/5_scan.odb $(call stage_inputs,spares),$(call stage_command,spares)))
 $(eval $(call stamp_rule,6_global_place,$(BRG_BUILD)/5_spares.odb $(call stage_inputs,global_place),$(global_place_command)))
 $(eval $(call stamp_rule,7_scan_stitch,$(BRG_BUILD)/6_global_place.odb $(call stage_inputs,scan_stitch),$(call stage_command,scan_stitch)))

@@ -6,12 +6,7 @@ source flow/settings/power.tcl
 source flow/settings/pads.tcl
 source flow/settings/route.tcl
 
-# Release 1.0 is filled straight from the routed ECO, without the supply straps of 1.1
-set fill_from 12_supply_straps
-if {[info exists ::env(BRG_FILL_FROM)]} {
-    set fill_from $::env(BRG_FILL_FROM)
-}
-load_stage $fill_from 0
+load_stage 12_eco 0
 
 filler_placement $filler_cells
 global_connect
