@@ -430,10 +430,9 @@ bonding.
 Open items
 ----------
 
-The views above are built from the layout of release 2.0, which the whole ``make signoff`` of
-its commit checked from a clean clone. Release 2.0 has the cells and netlist of 1.0 and 1.1
-plus the spare groups, decaps and fillers, on the same outline, pads and macro placement. The
-design is not signed off, for two reasons:
+The views above are built from the layout of release 2.2, which the whole ``make signoff`` of
+its commit checked. Release 2.2 is a new layout from synthesis on the outline, pads, macro
+placement and grid of the earlier releases. The design is not signed off, for two reasons:
 
 - The data pads carry 10.29 pF, the 10 pF board load and the 16 mA pad's own input, against delay
   tables that end at 10 pF. No bidirectional pad of the PDK has longer tables, and the 16 mA pad is
@@ -443,5 +442,5 @@ design is not signed off, for two reasons:
   simulated, so the droop at the clock edge is not known.
 
 The release check, ``signoff run --release``, fails while those rows stand. Its runs on releases
-1.0, 1.1 and 2.0 are recorded with the sign-off runs.
+1.0, 1.1 and 2.0 are recorded with the sign-off runs, and it has not been run on 2.1 or 2.2.
 The state of each check is kept in the repository's run records.

@@ -232,3 +232,14 @@ history that was not kept (shown in italics). Their changes were committed again
      - 1 (the same strap piece as 2.0's)
      - cells as 2.0; frozen: 0 added, removed, resized or moved, 26 nets rerouted; equivalence
        with the patched RTL proved
+   * - ``routed_release_2_2``
+     - ``cf81e40`` (working tree), whole ``make signoff`` at ``7cfd075`` on the same layout
+     - new run from synthesis with the five mended faults and SAS_START in the RTL, on the fixed
+       outline, pad ring, macro placement and grid; spare groups, decaps, fill, GDS
+     - +0.311 (sign-off, shift); func +0.897; flow +0.851
+     - 0
+     - +0.034 (sign-off, fast)
+     - 24 tracks on 21 gcell edges at global route, cleared by detailed route
+     - 1 (the same strap piece as 2.0's)
+     - 49,170 cells after synthesis, 1.199 mm2 cell area; 989 spare cells; 147,578 decaps
+       (4.59 nF); IR VDD 0.236%, VSS 0.229%; worst EM 38.1%
