@@ -769,7 +769,24 @@ Discards
 A discarded frame's words are still taken, so the receive path never stalls
 on them. A discarded DATA frame still uses up a grant of the target in its
 descriptor, and the slot of that grant is returned. CRC errors are counted in CRC_COUNT and every other discard in
-DISCARD_COUNT. The bridge discards a frame with:
+DISCARD_COUNT.
+
+A bit error in h0 can turn a DATA frame's type into an unknown type, or
+into XFER_RDY (01h to 05h). The bridge therefore also takes a frame with an
+unknown type, and an XFER_RDY, for a DATA frame that used up a grant when its
+h4 carries the SAS tag of the issued data-in candidate of its descriptor's
+target (also while that read is aborting), or when that target is in nexus
+recovery. Such a frame takes a reserved slot of the target, if there is one,
+is discarded even if its CRC is good, and the slot is returned. A frame taken
+this way that was not a DATA frame (the read's own RESPONSE with a damaged
+type, or any frame in recovery) returns a grant that the device still holds.
+No DATA frame of that read follows it, or the recovery discards it, and the
+CLEAR that ends the read or the recovery drops the extra grant. Two limits
+remain: an XFER_RDY or RESPONSE whose type turns into 01h takes a slot like
+any DATA frame, and a DATA frame whose type and tag are both damaged takes
+none.
+
+The bridge discards a frame with:
 
 * a bad CRC, a bad descriptor or an unknown frame type
 * an address mismatch in h0 or h1

@@ -360,8 +360,9 @@ Received frames
    * - ``dslot_target``
      - 3
      - ``ssp_rx`` to ``tag_xlate``
-     - Target in the descriptor of the DATA frame just received, whatever
-       its header checks found
+     - Target in the descriptor of the frame just received that takes a
+       slot (a DATA frame, whatever its header checks found, or a frame that
+       may be one with a damaged type)
    * - ``dslot_valid``, ``dslot_slot``
      - 1, 3
      - ``tag_xlate`` to ``ssp_rx``
@@ -370,6 +371,15 @@ Received frames
      - 1
      - ``ssp_rx`` to ``tag_xlate``
      - Pulse taking that slot
+   * - ``din_cand_valid``, ``din_cand_tag``
+     - 8, 40
+     - ``tag_xlate`` to ``ssp_rx``
+     - Per target: an issued data-in candidate (live or aborting) whose
+       COMMAND frame has gone out, and the SAS tag of that frame
+   * - ``recovery``
+     - 8
+     - ``tag_xlate`` to ``ssp_rx``
+     - Per target: nexus recovery in progress
    * - ``din_wr_req``, ``din_wr_slot``, ``din_wr_addr``, ``din_wr_data``
      - 1, 3, 8, 32
      - ``ssp_rx`` to ``stage_buf``
@@ -393,7 +403,11 @@ descriptor's target, frame type, lengths in whole words, payload length) and
 the CRC. It counts CRC errors and the frames that its own checks drop. Every
 DATA frame that reaches h5 takes the slot reserved for its descriptor's
 target, if there is one, also when its descriptor or header failed a check,
-because the device spent that target's grant on it. A frame with a bad CRC or
+because the device spent that target's grant on it. A frame of unknown type,
+and an XFER_RDY, takes that slot too when ``tag_xlate`` reports that its h4
+tag is the target's issued data-in candidate (``din_cand_valid``,
+``din_cand_tag``), or when the target is in nexus recovery, since a bit error
+in h0 can hide a DATA frame's type. Such an XFER_RDY is then marked bad. A frame with a bad CRC or
 header is still presented with ``fr_ok`` = 0 when it had taken a data-in slot
 or a record, so that ``tag_xlate`` can release them, and is otherwise
 dropped. ``ssp_rx`` may receive the next frame's words while

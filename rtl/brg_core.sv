@@ -381,6 +381,8 @@ module brg_core #(
   logic [2:0]   dslot_target;
   logic         dslot_valid;
   logic [2:0]   dslot_slot;
+  logic [7:0]   din_cand_valid;
+  logic [39:0]  din_cand_tag;
 
   // Staging write ports for the SAS side
   logic         din_wr_req;
@@ -433,6 +435,9 @@ module brg_core #(
     .dslot_target   (dslot_target),
     .dslot_valid    (dslot_valid),
     .dslot_slot     (dslot_slot),
+    .din_cand_valid (din_cand_valid),
+    .din_cand_tag   (din_cand_tag),
+    .recovery       (recovery),
     .din_wr_req     (din_wr_req),
     .din_wr_slot    (din_wr_slot),
     .din_wr_addr    (din_wr_addr),
@@ -753,6 +758,8 @@ module brg_core #(
     .dslot_target     (dslot_target),
     .dslot_valid      (dslot_valid),
     .dslot_slot       (dslot_slot),
+    .din_cand_valid   (din_cand_valid),
+    .din_cand_tag     (din_cand_tag),
     .gc_valid         (gc_valid),
     .gc_ready         (gc_ready),
     .gc_target        (gc_target),

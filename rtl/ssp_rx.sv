@@ -32,6 +32,9 @@ module ssp_rx (
   output logic [2:0]   dslot_target,
   input  logic         dslot_valid,
   input  logic [2:0]   dslot_slot,
+  input  logic [7:0]   din_cand_valid,
+  input  logic [39:0]  din_cand_tag,
+  input  logic [7:0]   recovery,
   output logic         din_wr_req,
   output logic [2:0]   din_wr_slot,
   output logic [7:0]   din_wr_addr,
@@ -103,6 +106,7 @@ module ssp_rx (
   logic [2:0]  target;
   logic [1:0]  kind;
   logic        bad;
+  logic        maybe_data;
   logic        too_long;
   logic [31:0] crc;
   logic [31:0] crc_next;
@@ -213,6 +217,7 @@ module ssp_rx (
       target       <= '0;
       kind         <= KIND_NONE;
       bad          <= 1'b0;
+      maybe_data   <= 1'b0;
       too_long     <= 1'b0;
       tag          <= '0;
       offset       <= '0;
@@ -228,6 +233,7 @@ module ssp_rx (
       target       <= in_word[26:24];
       kind         <= KIND_NONE;
       bad          <= ~descriptor_ok;
+      maybe_data   <= 1'b0;
       too_long     <= 1'b0;
       status       <= '0;
       datapres     <= '0;
@@ -236,6 +242,10 @@ module ssp_rx (
       expected_end <= POS_RDATA;
     end else if (finish) begin
       in_frame <= 1'b0;
+    end else if (claim_pending) begin
+      if (dslot_valid & (kind != KIND_DATA)) begin
+        bad <= 1'b1;
+      end
     end else if (body) begin
       if (pos != POS_STOP) begin
         pos <= pos + 1'b1;
@@ -251,7 +261,9 @@ module ssp_rx (
           kind <= frame_kind(in_word[31:24]);
         end
         POS_H4: begin
-          tag <= in_word[31:16];
+          tag        <= in_word[31:16];
+          maybe_data <= din_cand_valid[target] ? (in_word[31:16] == {11'd0, din_cand_tag[5 * target +: 5]})
+                                               : recovery[target];
         end
         POS_H5: begin
           offset <= in_word;
@@ -325,7 +337,11 @@ module ssp_rx (
   // passed, and taken only if one is reserved for the target. A frame that failed a
   // descriptor or header check takes it too, because the device spent the grant of
   // the descriptor's target on it. It is then offered with fr_ok = 0 to return the slot.
-  assign claim = body & (pos == POS_H5) & (kind == KIND_DATA);
+  // A bit error in h0 can make a DATA frame look like an unknown type or an XFER_RDY,
+  // so those take the slot as well when h4 holds the tag of the target's issued read,
+  // or when the target is in recovery. Such an XFER_RDY is then marked bad.
+  assign claim = body & (pos == POS_H5)
+               & ((kind == KIND_DATA) | (((kind == KIND_NONE) | (kind == KIND_XFER_RDY)) & maybe_data));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -104,6 +104,8 @@ module tag_xlate #(
   input  logic [2:0]   dslot_target,
   output logic         dslot_valid,
   output logic [2:0]   dslot_slot,
+  output logic [7:0]   din_cand_valid,
+  output logic [39:0]  din_cand_tag,
   output logic         gc_valid,
   input  logic         gc_ready,
   output logic [2:0]   gc_target,
@@ -1475,6 +1477,7 @@ module tag_xlate #(
   logic cf_is_cand;
   logic cand_sent [8];
   logic cand_aborted [8];
+  logic [4:0] cand_tag [8];
 
   assign cand_new = cam_write && !need_wait && ce_cand;
 
@@ -1511,12 +1514,15 @@ module tag_xlate #(
       if (!rst_n) begin
         cand_sent[target]    <= 1'b0;
         cand_aborted[target] <= 1'b0;
+        cand_tag[target]     <= '0;
       end else if (abort_all || !cand_busy[target]) begin
         cand_sent[target]    <= 1'b0;
         cand_aborted[target] <= 1'b0;
       end else begin
-        if (cf_valid && cf_ready && cf_is_cand && cf_kind == CF_COMMAND && cf_target == 3'(target))
+        if (cf_valid && cf_ready && cf_is_cand && cf_kind == CF_COMMAND && cf_target == 3'(target)) begin
           cand_sent[target] <= 1'b1;
+          cand_tag[target]  <= cf_tag[4:0];
+        end
         if (ab_valid && ab_slot == cand_slot[target])
           cand_aborted[target] <= 1'b1;
       end
@@ -1526,6 +1532,8 @@ module tag_xlate #(
     assign drain_wanted[target]          = (cand_busy[target] && cand_sent[target] && cand_aborted[target])
                                         || rec_phase[target] == RC_WAIT;
     assign read_slot[target*7 +: 7]      = cand_slot[target];
+    assign din_cand_valid[target]        = cand_busy[target] && cand_sent[target];
+    assign din_cand_tag[target*5 +: 5]   = cand_tag[target];
   end
 
   // Task management entries, one per target
