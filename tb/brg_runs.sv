@@ -2001,18 +2001,33 @@ module brg_runs (
   endtask
 
   task automatic run_din_discard();
-    int unsigned kinds[4] = '{INJ_DATA_SOURCE, INJ_DATA_DESCRIPTOR, INJ_DATA_FILL, INJ_DATA_HEADER_CRC};
-    string reasons[4] = '{"another target's address in h1", "descriptor bit 0 set", "2 fill bytes in h2",
-                          "a bit error in h0"};
+    int unsigned kinds[6] = '{INJ_DATA_SOURCE, INJ_DATA_DESCRIPTOR, INJ_DATA_FILL, INJ_DATA_HEADER_CRC,
+                              INJ_DATA_TYPE_UNKNOWN, INJ_DATA_TYPE_XFER_RDY};
+    string reasons[6] = '{"another target's address in h1", "descriptor bit 0 set", "2 fill bytes in h2",
+                          "a bit error in h0", "a bit error that made its type 03h",
+                          "a bit error that made its type 05h (XFER_RDY)"};
+    string damages[2] = '{"its h1", "a bit error that made its type 05h"};
+    bit typed;
+    brg_cmd held;
     brg_cmd c;
     brg_sas_frame f;
     bit [31:0] payload[$];
     bit [31:0] value;
     realtime limit;
 
-    // The spoiled copy of the first frame takes the read's only grant
+    // The spoiled copy of the first frame takes the read's only grant. The type
+    // cases read a single frame, which still needs a second grant. A command held
+    // on SAS tag 0 gives their read tag 1, so that the bridge cannot match the
+    // damaged frame against a tag register still at its reset value.
     foreach (kinds[k]) begin
-      c = new_read(fresh_tag(), 7 - k, 4096);
+      typed = kinds[k] inside {INJ_DATA_TYPE_UNKNOWN, INJ_DATA_TYPE_XFER_RDY};
+      if (typed) begin
+        held = new_nodata(fresh_tag(), 7 - k);
+        held.hold = 1;
+        host.send(held);
+        await_issued(held);
+      end
+      c = new_read(fresh_tag(), 7 - k, typed ? 1024 : 4096);
       c.inject = kinds[k];
       c.inject_frame = 0;
       host.send(c);
@@ -2021,38 +2036,49 @@ module brg_runs (
       if (!c.done)
         fail($sformatf("%s: no further GRANT(%0d) after a DATA frame discarded for %s (%0d unused grants, %0d frames wait)",
                        c.name(), c.target, reasons[k], dev.targets[c.target].grants, dev.targets[c.target].queue.size()));
+      if (typed) begin
+        held.hold = 0;
+        await(held);
+      end
       check_counters();
     end
 
     // A target in recovery has two DATA frames of an old command ahead of its
-    // RESPONSE to the I_T NEXUS RESET, the first with a bad h1
-    dev.targets[3].hold_recovery = 1;
-    soft_reset(SAS_RESET, 0);
-    limit = $realtime + 100000.0;
-    while (!dev.targets[3].recovery_reply_held && $realtime < limit) #(200.0);
-    if (!dev.targets[3].recovery_reply_held) fail("target 3 got no I_T NEXUS RESET after the SAS reset");
+    // RESPONSE to the I_T NEXUS RESET. The first has a bad h1, or in the second
+    // round a type byte that turned into 05h after its CRC was computed.
     for (int i = 0; i < 256; i++) payload.push_back(32'hA5A5_0000 + i);
-    for (int i = 0; i < 2; i++) begin
-      f = build_frame(3, FT_DATA, 16'd5, 32'(1024 * i), payload);
-      if (i == 0) begin
-        f.words[2] = {8'h00, target_address(4)};
-        recrc(f);
+    foreach (damages[round]) begin
+      dev.targets[3].hold_recovery = 1;
+      soft_reset(SAS_RESET, 0);
+      limit = $realtime + 100000.0;
+      while (!dev.targets[3].recovery_reply_held && $realtime < limit) #(200.0);
+      if (!dev.targets[3].recovery_reply_held) fail("target 3 got no I_T NEXUS RESET after the SAS reset");
+      for (int i = 0; i < 2; i++) begin
+        f = build_frame(3, FT_DATA, 16'd5, 32'(1024 * i), payload);
+        f.use_grant = 1;
+        f.injected = 1;
+        if (i == 0 && round == 0) begin
+          f.words[2] = {8'h00, target_address(4)};
+          recrc(f);
+        end
+        if (i == 0 && round == 1) begin
+          f.words[1] ^= 32'h0400_0000;
+          refm.crc_count++;
+        end
+        else refm.discard_count++;
+        dev.targets[3].put(f, null);
       end
-      f.use_grant = 1;
-      f.injected = 1;
-      dev.targets[3].put(f, null);
-      refm.discard_count++;
+      dev.targets[3].release_recovery();
+      limit = $realtime + 60000.0;
+      while (dev.targets[3].queue.size() != 0 && $realtime < limit) #(200.0);
+      if (dev.targets[3].queue.size() != 0)
+        fail($sformatf("target 3 in recovery got no grant after a DATA frame discarded for %s; %0d frames wait, its RESPONSE among them",
+                       damages[round], dev.targets[3].queue.size()));
+      wait_recovery();
+      reg_read(REG_STATUS, value);
+      if (value[11]) fail($sformatf("STATUS %08h: target 3 still in nexus recovery", value));
+      stop_if_failed();
     end
-    dev.targets[3].release_recovery();
-    limit = $realtime + 60000.0;
-    while (dev.targets[3].queue.size() != 0 && $realtime < limit) #(200.0);
-    if (dev.targets[3].queue.size() != 0)
-      fail($sformatf("target 3 in recovery got no grant after a DATA frame discarded for its h1; %0d frames wait, its RESPONSE among them",
-                     dev.targets[3].queue.size()));
-    wait_recovery();
-    reg_read(REG_STATUS, value);
-    if (value[11]) fail($sformatf("STATUS %08h: target 3 still in nexus recovery", value));
-    stop_if_failed();
     c = new_read(fresh_tag(), 3, 4096);
     host.send(c);
     await(c, 100000.0);

@@ -102,6 +102,8 @@ package brg_sas_target_pkg;
         INJ_DATA_DESCRIPTOR: s.words[0][0] = 1'b1;
         INJ_DATA_FILL: s.words[3][1:0] = 2'd2;
         INJ_DATA_HEADER_CRC: s.words[1] ^= 32'h0000_0010;
+        INJ_DATA_TYPE_UNKNOWN: s.words[1] ^= 32'h0200_0000;
+        INJ_DATA_TYPE_XFER_RDY: s.words[1] ^= 32'h0400_0000;
         INJ_RESP_LONG: begin
           bit [31:0] crc = s.words.pop_back();
           repeat (252) s.words.push_back(32'h0);
@@ -109,7 +111,9 @@ package brg_sas_target_pkg;
         end
         default: ;
       endcase
-      if (how inside {INJ_RESP_CRC, INJ_DATA_CRC, INJ_XFER_CRC, INJ_DATA_HEADER_CRC}) refm.crc_count++;
+      if (how inside {INJ_RESP_CRC, INJ_DATA_CRC, INJ_XFER_CRC, INJ_DATA_HEADER_CRC, INJ_DATA_TYPE_UNKNOWN,
+                      INJ_DATA_TYPE_XFER_RDY})
+        refm.crc_count++;
       else begin
         recrc(s);
         refm.discard_count++;
@@ -400,7 +404,7 @@ package brg_sas_target_pkg;
         f.use_grant = 1;
         if (offset / c.frame_bytes == c.inject_frame)
           put_with_injections(f, c, INJ_DATA_CRC | INJ_DATA_OFFSET | INJ_DATA_SOURCE | INJ_DATA_DESCRIPTOR | INJ_DATA_FILL
-                                    | INJ_DATA_HEADER_CRC);
+                                    | INJ_DATA_HEADER_CRC | INJ_DATA_TYPE_UNKNOWN | INJ_DATA_TYPE_XFER_RDY);
         else put(f, c);
       end
     endfunction

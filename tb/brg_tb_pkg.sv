@@ -261,6 +261,8 @@ package brg_tb_pkg;
   localparam int unsigned INJ_DATA_DESCRIPTOR = 1 << 16;
   localparam int unsigned INJ_DATA_FILL = 1 << 17;
   localparam int unsigned INJ_DATA_HEADER_CRC = 1 << 18;
+  localparam int unsigned INJ_DATA_TYPE_UNKNOWN = 1 << 19;
+  localparam int unsigned INJ_DATA_TYPE_XFER_RDY = 1 << 20;
 
   // A good frame follows its spoiled copies only after this pause, so that a
   // copy the bridge wrongly took shows at the host

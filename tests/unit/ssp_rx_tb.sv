@@ -7,6 +7,7 @@ module ssp_rx_tb;
   localparam logic [1:0] KIND_XFER_RDY = 2'd0;
   localparam logic [1:0] KIND_DATA = 2'd1;
   localparam logic [1:0] KIND_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_NONE = 2'd3;
 
   function automatic logic [23:0] target_address(int target);
     return 24'h300000 + 24'(target * 24'h010203);
@@ -41,6 +42,9 @@ module ssp_rx_tb;
   logic [2:0]   dslot_target;
   logic         dslot_valid;
   logic [2:0]   dslot_slot;
+  logic [7:0]   din_cand_valid = '0;
+  logic [39:0]  din_cand_tag = '0;
+  logic [7:0]   recovery = '0;
   logic         din_wr_req;
   logic [2:0]   din_wr_slot;
   logic [7:0]   din_wr_addr;
@@ -90,6 +94,9 @@ module ssp_rx_tb;
     .dslot_target  (dslot_target),
     .dslot_valid   (dslot_valid),
     .dslot_slot    (dslot_slot),
+    .din_cand_valid(din_cand_valid),
+    .din_cand_tag  (din_cand_tag),
+    .recovery      (recovery),
     .din_wr_req    (din_wr_req),
     .din_wr_slot   (din_wr_slot),
     .din_wr_addr   (din_wr_addr),
@@ -130,6 +137,7 @@ module ssp_rx_tb;
   // Expected frames at fr_*
   typedef struct {
     logic [1:0]  kind;
+    bit          any_kind;
     logic [2:0]  target;
     logic [15:0] tag;
     logic        ok;
@@ -158,6 +166,7 @@ module ssp_rx_tb;
   int drops = 0;
   int rise_checks = 0;
   int crc_waits = 0;
+  int claims = 0;
 
   // Words for the DUT, each with a flag for a CRC word whose frame is offered
   logic [33:0] feed [$];
@@ -236,8 +245,8 @@ module ssp_rx_tb;
 
   function automatic expect_t blank(logic [1:0] kind, int target, logic [15:0] tag);
     expect_t item;
-    item = '{kind: kind, target: 3'(target), tag: tag, ok: 1'b1, offset: '0, length: '0, dslot_valid: 1'b0,
-             dslot: '0, status: '0, datapres: '0, code: '0, sense_len: '0, rec_valid: 1'b0,
+    item = '{kind: kind, any_kind: 1'b0, target: 3'(target), tag: tag, ok: 1'b1, offset: '0, length: '0,
+             dslot_valid: 1'b0, dslot: '0, status: '0, datapres: '0, code: '0, sense_len: '0, rec_valid: 1'b0,
              data_base: 0, data_words: 0};
     return item;
   endfunction
@@ -484,6 +493,126 @@ module ssp_rx_tb;
     check_counts("bad DATA headers");
   endtask
 
+  // Damaged frame types
+  task automatic check_claims(int claims_before, int wanted, string what);
+    checks++;
+    if (claims - claims_before != wanted)
+      fault($sformatf("%s: %0d slot claims, expected %0d", what, claims - claims_before, wanted));
+  endtask
+
+  // A reservation left untaken goes back, and so does an expected frame that never
+  // came, so that the next case is judged alone
+  task automatic settle(int target);
+    while (reserved[target].size() != 0) free_slots.push_back(reserved[target].pop_back());
+    expected.delete();
+  endtask
+
+  // A frame of the given type under a DATA frame's header, with a slot reserved for
+  // its target. Type 05h carries the three payload words of an XFER_RDY, so that
+  // only its slot claim can make it bad.
+  task automatic typed_frame(int target, logic [7:0] frame_type, logic [15:0] tag, int mode, bit takes);
+    words_t words;
+    expect_t item;
+    int slot;
+    int claims_before;
+    bit xfer;
+    bit offered;
+
+    xfer = frame_type == 8'h05;
+    wait (free_slots.size() != 0);
+    slot = free_slots.pop_front();
+    reserved[target].push_back(slot);
+    words = header(frame_type, target, tag, 32'h0);
+    if (xfer) begin
+      words.push_back(32'h0);
+      words.push_back(32'h40);
+      words.push_back(32'h0);
+    end else begin
+      for (int index = 0; index < 12; index++) words.push_back($urandom);
+    end
+
+    // An unknown type is offered only to return its slot, so its kind is free
+    item = blank(xfer ? KIND_XFER_RDY : KIND_NONE, target, tag);
+    item.any_kind = !xfer;
+    item.length = 32'h40;
+    offered = takes | (xfer & (mode == 0));
+    if (takes) begin
+      item.ok = 1'b0;
+      item.dslot_valid = 1'b1;
+      item.dslot = 3'(slot);
+    end
+    if (offered) expected.push_back(item);
+    if (mode == 1) expected_crc++;
+    else if (takes || !xfer) expected_discard++;
+
+    claims_before = claims;
+    send(descriptor_of(target), words, mode, offered);
+    drain(5000);
+    check_claims(claims_before, int'(takes), $sformatf("type %02h tag %04h target %0d", frame_type, tag, target));
+    settle(target);
+  endtask
+
+  task automatic response_keeps_slot(int target, logic [15:0] tag);
+    int claims_before;
+    wait (free_slots.size() != 0);
+    reserved[target].push_back(free_slots.pop_front());
+    claims_before = claims;
+    response(target, tag, 8'h00, 2'd0, 8'h00, 0, 0);
+    drain(5000);
+    check_claims(claims_before, 0, $sformatf("RESPONSE tag %04h target %0d", tag, target));
+    settle(target);
+  endtask
+
+  task automatic damaged_types();
+    int claims_before;
+
+    // Issued reads on targets 7, 6 and 2, each with its own SAS tag
+    @(negedge clk);
+    din_cand_valid = 8'b1100_0100;
+    din_cand_tag[5 * 7 +: 5] = 5'd4;
+    din_cand_tag[5 * 6 +: 5] = 5'd9;
+    din_cand_tag[5 * 2 +: 5] = 5'd17;
+
+    // Every single bit error of type 01h, with the read's tag
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      typed_frame(7, 8'h01 ^ (8'h01 << bit_index), 16'h0004, 0, 1'b1);
+      typed_frame(2, 8'h01 ^ (8'h01 << bit_index), 16'h0011, 1, 1'b1);
+    end
+
+    // Other tags: low bits, another target's read, bits above the SAS tag
+    typed_frame(7, 8'h03, 16'h0005, 0, 1'b0);
+    typed_frame(7, 8'h03, 16'h0009, 0, 1'b0);
+    typed_frame(7, 8'h03, 16'h0024, 0, 1'b0);
+    typed_frame(6, 8'h05, 16'h0004, 0, 1'b0);
+
+    // DATA takes the slot whatever its tag, RESPONSE never does
+    claims_before = claims;
+    data_frame(6, 16'h0004, 32'h0, 8, 1'b1, 0);
+    drain(5000);
+    check_claims(claims_before, 1, "DATA with another tag");
+    response_keeps_slot(6, 16'h0009);
+    response_keeps_slot(7, 16'h0004);
+
+    // No issued read: target 3 is in recovery, target 4 is not. Both have a stale
+    // tag on din_cand_tag that the frames carry.
+    @(negedge clk);
+    din_cand_valid = '0;
+    recovery = 8'b0000_1000;
+    din_cand_tag[5 * 3 +: 5] = 5'd6;
+    din_cand_tag[5 * 4 +: 5] = 5'd6;
+    typed_frame(3, 8'h03, 16'h0021, 0, 1'b1);
+    typed_frame(3, 8'h05, 16'h0006, 0, 1'b1);
+    typed_frame(3, 8'h11, 16'h0002, 1, 1'b1);
+    response_keeps_slot(3, 16'h0021);
+    typed_frame(4, 8'h03, 16'h0006, 0, 1'b0);
+    typed_frame(4, 8'h05, 16'h0006, 0, 1'b0);
+
+    @(negedge clk);
+    recovery = '0;
+    din_cand_tag = '0;
+    check_counts("damaged frame types");
+  endtask
+
   // Device side of the receive FIFO
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -528,7 +657,7 @@ module ssp_rx_tb;
       end else begin
         item = expected.pop_front();
         if (!fr_ok) offered_bad++;
-        if (fr_kind !== item.kind || fr_target !== item.target || fr_ok !== item.ok ||
+        if ((fr_kind !== item.kind && !item.any_kind) || fr_target !== item.target || fr_ok !== item.ok ||
             fr_dslot_valid !== item.dslot_valid || (item.dslot_valid && fr_dslot !== item.dslot))
           fault($sformatf("frame kind %0d target %0d ok %0d slot %0d/%0d, expected kind %0d target %0d ok %0d slot %0d/%0d",
                           fr_kind, fr_target, fr_ok, fr_dslot_valid, fr_dslot,
@@ -584,6 +713,7 @@ module ssp_rx_tb;
     if (dslot_req && !dslot_valid) fault("dslot_req without a reserved slot");
     if (rst_n && dslot_req && dslot_valid) begin
       int slot;
+      claims++;
       slot = reserved[dslot_target].pop_front();
       if (slot_taken[slot]) fault($sformatf("slot %0d taken twice", slot));
       slot_taken[slot] = 1'b1;
@@ -813,6 +943,7 @@ module ssp_rx_tb;
     check_counts("reset");
 
     bad_data_headers();
+    damaged_types();
 
     // Nothing may be left taken
     checks++;
