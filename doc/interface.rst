@@ -775,9 +775,10 @@ A bit error in h0 can turn a DATA frame's type into an unknown type, or
 into XFER_RDY (01h to 05h). The bridge therefore also takes a frame with an
 unknown type, and an XFER_RDY, for a DATA frame that used up a grant when its
 h4 carries the SAS tag of the issued data-in candidate of its descriptor's
-target (also while that read is aborting), or when that target is in nexus
-recovery. Such a frame takes a reserved slot of the target, if there is one,
-is discarded even if its CRC is good, and the slot is returned. A frame taken
+target (also while that read is aborting), or, for a target without such a
+read, when the target is in nexus recovery. Such a frame takes a reserved slot
+of the target, if there is one. If it takes one, it is discarded even if its
+CRC is good, and the slot is returned. A frame taken
 this way that was not a DATA frame (the read's own RESPONSE with a damaged
 type, or any frame in recovery) returns a grant that the device still holds.
 No DATA frame of that read follows it, or the recovery discards it, and the
