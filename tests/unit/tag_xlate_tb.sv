@@ -110,6 +110,8 @@ module tag_xlate_tb;
   logic [2:0]   dslot_target = '0;
   logic         dslot_valid;
   logic [2:0]   dslot_slot;
+  logic [7:0]   din_cand_valid;
+  logic [39:0]  din_cand_tag;
   logic         gc_valid;
   logic         gc_ready;
   logic [2:0]   gc_target;
@@ -214,6 +216,8 @@ module tag_xlate_tb;
     .dslot_target     (dslot_target),
     .dslot_valid      (dslot_valid),
     .dslot_slot       (dslot_slot),
+    .din_cand_valid   (din_cand_valid),
+    .din_cand_tag     (din_cand_tag),
     .gc_valid         (gc_valid),
     .gc_ready         (gc_ready),
     .gc_target        (gc_target),
@@ -323,6 +327,130 @@ module tag_xlate_tb;
       device_grants[gc_target] = device_grants[gc_target] + 1;
       grants_sent = grants_sent + 1;
     end
+  end
+
+  // ssp_rx: issued data-in candidates against the COMMAND frames of reads
+  logic [1:0] side_busy_seen = '0;
+  logic       side_reset = 1'b0;
+  logic       side_reset_before = 1'b0;
+  logic [7:0] cand_before = '0;
+  logic [7:0] cand_sent_before = '0;
+  logic [4:0] cand_sent_tag [8];
+  bit         read_issued [8];
+  bit         read_aborting [8];
+  logic [4:0] read_issued_tag [8];
+  bit         drop_due [8];
+  int         read_closed_at [8];
+  logic [7:0] tag_wrong = '0;
+  bit         free_with_cand = 1'b0;
+  int         cand_reads = 0;
+  int         cand_drops = 0;
+
+  // The RESPONSE that ends a read frees it in the action stage of the lookup pipeline,
+  // 4 cycles after ssp_rx hands the frame over. A stage added there moves this figure.
+  localparam int CAND_DROP_CYCLES = 4;
+
+  initial begin
+    for (int target = 0; target < 8; target++) begin
+      cand_sent_tag[target]   = '0;
+      read_issued[target]     = 1'b0;
+      read_aborting[target]   = 1'b0;
+      read_issued_tag[target] = '0;
+      drop_due[target]        = 1'b0;
+      read_closed_at[target]  = 0;
+    end
+  end
+
+  function automatic logic [4:0] cand_tag_of(input int target);
+    cand_tag_of = din_cand_tag[5 * target +: 5];
+  endfunction
+
+  // A side reset ends every command in the cycle after either busy flag rises, as the
+  // unit's own abort does
+  always @(posedge clk) begin
+    side_busy_seen <= {usb_side_busy, sas_side_busy};
+    side_reset     <= |({usb_side_busy, sas_side_busy} & ~side_busy_seen);
+  end
+
+  // The reference read of a target opens at its COMMAND frame and closes at the
+  // RESPONSE that ends it, which is the ABORT TASK's once the TASK frame is out, or at a
+  // side reset. The bench never sends a read's own RESPONSE between its ABORT TASK IU
+  // and the TASK frame, where the reference would close too early.
+  always @(posedge clk) begin
+    string read_state;
+
+    if (rst_n) begin
+      for (int target = 0; target < 8; target++) begin
+        if (din_cand_valid[target] && !cand_before[target] && !cand_sent_before[target])
+          check(1'b0, $sformatf("candidate of target %0d shown without a read COMMAND frame before it", target));
+
+        if (cand_sent_before[target] && !side_reset_before) begin
+          check(din_cand_valid[target] && cand_tag_of(target) == cand_sent_tag[target],
+                $sformatf("candidate of target %0d after its read COMMAND frame: valid %0b tag %0d, expected tag %0d",
+                          target, din_cand_valid[target], cand_tag_of(target), cand_sent_tag[target]));
+          cand_reads++;
+        end
+
+        if (din_cand_valid[target] && cand_tag_of(target) != read_issued_tag[target] && !tag_wrong[target])
+          check(1'b0, $sformatf("candidate of target %0d carries tag %0d, its read has tag %0d",
+                                target, cand_tag_of(target), read_issued_tag[target]));
+        tag_wrong[target] = din_cand_valid[target] && cand_tag_of(target) != read_issued_tag[target];
+
+        if (cand_before[target] && !din_cand_valid[target]) begin
+          read_state = read_aborting[target] ? "aborting" : "open";
+          check(side_reset_before || !read_issued[target],
+                $sformatf("candidate of target %0d dropped while its read with tag %0d is %s", target,
+                          read_issued_tag[target], read_state));
+          cand_drops++;
+        end
+
+        if (drop_due[target] && cycle - read_closed_at[target] >= CAND_DROP_CYCLES) begin
+          check(!din_cand_valid[target], $sformatf("candidate of target %0d still shown %0d cycles after the RESPONSE that ends its read",
+                                                   target, CAND_DROP_CYCLES));
+          drop_due[target] = 1'b0;
+        end
+      end
+
+      if (side_reset_before && din_cand_valid != 8'h00)
+        check(1'b0, $sformatf("candidates %b left in the cycle after a side reset", din_cand_valid));
+      if (slots_used == 7'd0 && din_cand_valid != 8'h00 && !free_with_cand)
+        check(1'b0, $sformatf("candidates %b with every slot free", din_cand_valid));
+      free_with_cand = slots_used == 7'd0 && din_cand_valid != 8'h00;
+    end
+
+    // Reference update
+    if (side_reset) begin
+      for (int target = 0; target < 8; target++) begin
+        read_issued[target]   = 1'b0;
+        read_aborting[target] = 1'b0;
+        drop_due[target]      = 1'b0;
+      end
+    end
+
+    cand_sent_before <= '0;
+    if (cf_valid && cf_ready && cf_kind == CF_COMMAND && is_candidate(cf_cdb[127:120])) begin
+      cand_sent_before[cf_target] <= 1'b1;
+      cand_sent_tag[cf_target]    <= cf_tag[4:0];
+      if (!side_reset) begin
+        read_issued[cf_target]     = 1'b1;
+        read_aborting[cf_target]   = 1'b0;
+        read_issued_tag[cf_target] = cf_tag[4:0];
+      end
+    end
+    if (cf_valid && cf_ready && cf_kind == CF_TASK && cf_function == 8'h01 && read_issued[cf_target]
+        && cf_managed_tag == {11'd0, read_issued_tag[cf_target]})
+      read_aborting[cf_target] = 1'b1;
+
+    if (fr_valid && fr_ready && fr_kind == FR_RESPONSE && fr_ok && read_issued[fr_target] && !side_reset) begin
+      if (read_aborting[fr_target] ? fr_tag == 16'd32 : fr_tag == {11'd0, read_issued_tag[fr_target]}) begin
+        read_issued[fr_target]    = 1'b0;
+        drop_due[fr_target]       = 1'b1;
+        read_closed_at[fr_target] = cycle;
+      end
+    end
+
+    cand_before       <= rst_n ? din_cand_valid : 8'h00;
+    side_reset_before <= side_reset;
   end
 
   // uas_tx: one IU at a time, first Write Ready word written one cycle after it is taken
@@ -1601,6 +1729,101 @@ module tag_xlate_tb;
     end
   endtask
 
+  // Candidates shown to ssp_rx: reads alone, from the cycle after ssp_tx takes the
+  // COMMAND frame, with that frame's SAS tag. SAS tags 0 and 1 are held by other
+  // commands first, so that a tag taken from the wrong place shows.
+  task automatic test_candidates();
+    // No-data command and write
+    command(16'hF000, 3'd5, 8'h00);
+    expect_cf(CF_COMMAND, 3'd5, 16'd0, cf_item, "no-data command on target 5");
+    command(16'hF001, 3'd5, 8'h2A);
+    expect_cf(CF_COMMAND, 3'd5, 16'd1, cf_item, "write on target 5");
+    idle(10);
+    check(din_cand_valid == 8'h00, $sformatf("no candidate for a no-data command or a write, %b seen", din_cand_valid));
+
+    // Read held in front of ssp_tx
+    cf_stall = 1'b1;
+    command(16'hF002, 3'd5, 8'h28);
+    for (int waited = 0; waited < 100 && !cf_valid; waited++)
+      @(negedge clk);
+    idle(10);
+    check(cf_valid && din_cand_valid == 8'h00,
+          $sformatf("no candidate while the read's COMMAND frame waits, %b seen", din_cand_valid));
+    cf_stall = 1'b0;
+    expect_cf(CF_COMMAND, 3'd5, 16'd2, cf_item, "read on target 5");
+    check(din_cand_valid == 8'h20 && cand_tag_of(5) == 5'd2,
+          $sformatf("candidate of target 5 with SAS tag 2: valid %b, tag %0d", din_cand_valid, cand_tag_of(5)));
+
+    // Second target, then a write and a waiting read beside its read
+    command(16'hF003, 3'd2, 8'h00);
+    expect_cf(CF_COMMAND, 3'd2, 16'd0, cf_item, "no-data command on target 2");
+    command(16'hF004, 3'd2, 8'h28);
+    expect_cf(CF_COMMAND, 3'd2, 16'd1, cf_item, "read on target 2");
+    check(din_cand_valid == 8'h24 && cand_tag_of(2) == 5'd1 && cand_tag_of(5) == 5'd2,
+          $sformatf("candidates of targets 2 and 5: valid %b, tags %0d and %0d", din_cand_valid, cand_tag_of(2), cand_tag_of(5)));
+    command(16'hF005, 3'd2, 8'h2A);
+    expect_cf(CF_COMMAND, 3'd2, 16'd2, cf_item, "write beside the read on target 2");
+    command(16'hF006, 3'd2, 8'h28);
+    idle(20);
+    check(cf_queue.size() == 0, "second read on target 2 waits");
+    check(din_cand_valid == 8'h24 && cand_tag_of(2) == 5'd1,
+          $sformatf("a later write leaves the read's candidate: valid %b, tag %0d", din_cand_valid, cand_tag_of(2)));
+
+    // Other commands of target 5 end
+    response(3'd5, 16'd0, 8'h00, 2'd0, 8'h00, 6'd0);
+    expect_ui(UI_SENSE, 16'hF000, ui_item, "no-data command on target 5 ends");
+    response(3'd5, 16'd1, 8'h00, 2'd0, 8'h00, 6'd0);
+    expect_ui(UI_SENSE, 16'hF001, ui_item, "write on target 5 ends");
+    check(din_cand_valid[5] && cand_tag_of(5) == 5'd2, "read of target 5 still a candidate");
+
+    // Read of target 5 aborted
+    abort_task(16'hF007, 3'd5, 16'hF002);
+    expect_cf(CF_TASK, 3'd5, 16'd32, cf_item, "ABORT TASK for the read on target 5");
+    check(cf_item.func == 8'h01 && cf_item.managed == 16'd2, "ABORT TASK names SAS tag 2");
+    idle(20);
+    check(din_cand_valid[5] && cand_tag_of(5) == 5'd2, "aborting read still a candidate");
+    response(3'd5, 16'd2, 8'h00, 2'd0, 8'h00, 6'd0);
+    idle(10);
+    check(din_cand_valid[5] && cand_tag_of(5) == 5'd2, "aborting read still a candidate after its own RESPONSE");
+    check(ui_queue.size() == 0, "no status for the aborting read");
+    response(3'd5, 16'd32, 8'h00, 2'd1, 8'h00, 6'd0);
+    expect_ui(UI_RESPONSE, 16'hF007, ui_item, "abort of the read on target 5 completes");
+    check(!din_cand_valid[5], "candidate of target 5 dropped once the aborted read is freed");
+    expect_cf(CF_CLEAR, 3'd5, 16'd0, cf_item, "grants of the aborted read cleared");
+
+    // Waiting read of target 2 takes over
+    response(3'd2, 16'd1, 8'h00, 2'd0, 8'h00, 6'd0);
+    expect_ui(UI_SENSE, 16'hF004, ui_item, "first read on target 2 ends");
+    expect_cf(CF_CLEAR, 3'd2, 16'd0, cf_item, "unused grant of the first read cleared");
+    expect_cf(CF_COMMAND, 3'd2, 16'd3, cf_item, "waiting read issued on target 2");
+    check(din_cand_valid == 8'h04 && cand_tag_of(2) == 5'd3,
+          $sformatf("candidate of target 2 with the waiting read's tag 3: valid %b, tag %0d", din_cand_valid, cand_tag_of(2)));
+    response(3'd2, 16'd0, 8'h00, 2'd0, 8'h00, 6'd0);
+    expect_ui(UI_SENSE, 16'hF003, ui_item, "no-data command on target 2 ends");
+    response(3'd2, 16'd2, 8'h00, 2'd0, 8'h00, 6'd0);
+    expect_ui(UI_SENSE, 16'hF005, ui_item, "write on target 2 ends");
+    check(din_cand_valid == 8'h04 && cand_tag_of(2) == 5'd3, "read of target 2 still a candidate");
+
+    // Side reset with reads on two targets
+    command(16'hF008, 3'd6, 8'h28);
+    expect_cf(CF_COMMAND, 3'd6, 16'd0, cf_item, "read on target 6");
+    check(din_cand_valid == 8'h44 && cand_tag_of(6) == 5'd0, $sformatf("candidates of targets 2 and 6, %b", din_cand_valid));
+    check(cf_queue.size() == 0, "nothing else sent before the reset");
+    sas_side_busy = 1'b1;
+    idle(2);
+    check(din_cand_valid == 8'h00, $sformatf("every candidate dropped at a reset of the SAS side, %b seen", din_cand_valid));
+    idle(20);
+    sas_side_busy = 1'b0;
+
+    // The I_T NEXUS RESET of recovery ends both reads at their targets
+    read_open[2] = 1'b0;
+    read_open[6] = 1'b0;
+    recover(8'hFF);
+    wait_slots(0, "candidate test freed");
+    check(ui_queue.size() == 0, "reads ended by the reset get no status");
+    check(total_grants() == 0, "grants of the candidate test cleared");
+  endtask
+
   // Sequence
   initial begin
     fork
@@ -1620,6 +1843,7 @@ module tag_xlate_tb;
       test_abort_meets_response();
       test_reset_meets_command();
       idle(20);
+      $display("candidate monitor: %0d read COMMAND frames followed, %0d candidates dropped", cand_reads, cand_drops);
       if (errors == 0)
         $display("BENCH PASS: %0d checks", checks);
       else
@@ -1632,6 +1856,7 @@ module tag_xlate_tb;
     test_read_staging();
     test_deferred_read();
     test_task_set_full();
+    test_candidates();
     test_aborts();
     test_grants();
     test_quota();
@@ -1644,6 +1869,7 @@ module tag_xlate_tb;
     test_reset_during_issue();
     test_recovery();
     idle(20);
+    $display("candidate monitor: %0d read COMMAND frames followed, %0d candidates dropped", cand_reads, cand_drops);
     if (errors == 0)
       $display("BENCH PASS: %0d checks", checks);
     else
