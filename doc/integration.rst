@@ -66,7 +66,7 @@ the ten core supply pads feeds the core ring through straps of its own on the
 top metals, which the power stage draws before placement (record *Supply pad
 straps of release 1.1* shows why).
 
-The rows also hold 147,578 decap cells, about 4.6 nF by the
+The rows also hold 146,900 decap cells, about 4.6 nF by the
 estimated capacitance of each cell. The specification, section Decoupling,
 derives a need of 9.74 nF from the charge that the core draws at each clock
 edge, and the free rows cannot hold it, so the shortfall of 5.1 nF is an open
@@ -430,8 +430,8 @@ bonding.
 Open items
 ----------
 
-The views above are built from the layout of release 2.2, which the whole ``make signoff`` of
-its commit checked. Release 2.2 is a new layout from synthesis on the outline, pads, macro
+The views above are built from the layout of release 2.3, which the whole ``make signoff`` of
+its commit checked. Release 2.3 is a new layout from synthesis on the outline, pads, macro
 placement and grid of the earlier releases. The design is not signed off, for two reasons:
 
 - The data pads carry 10.29 pF, the 10 pF board load and the 16 mA pad's own input, against delay
@@ -442,5 +442,5 @@ placement and grid of the earlier releases. The design is not signed off, for tw
   simulated, so the droop at the clock edge is not known.
 
 The release check, ``signoff run --release``, fails while those rows stand. Its runs on releases
-1.0, 1.1 and 2.0 are recorded with the sign-off runs, and it has not been run on 2.1 or 2.2.
+1.0, 1.1 and 2.0 are recorded with the sign-off runs, and it has not been run on 2.1, 2.2 or 2.3.
 The state of each check is kept in the repository's run records.
