@@ -88,7 +88,8 @@ What the tests leave open
   could move the window out of the sweep, and the run would then pass on a faulty port without
   a sign. It covers the room stop on pipe 3. Pipe 0, a stop at a turn's end and words that arrive
   one bus word at a time are covered by the ``usb_cdc`` unit bench alone.
-- A bit error in h0's frame-type byte is not mended. The frame's type is then unknown or reads as
+- A bit error in h0's frame-type byte is not mended here (release 2.3 mends it, see *Release 2.3:
+  a DATA frame with a damaged type gives its slot back*). The frame's type is then unknown or reads as
   another kind, and the bridge cannot tell a damaged DATA frame from a damaged XFER_RDY or
   RESPONSE. A slot taken for a frame that is not DATA would leave the device with one grant more
   than the bridge has slots for, and a later DATA frame could then be dropped without a trace,

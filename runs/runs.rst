@@ -243,3 +243,14 @@ history that was not kept (shown in italics). Their changes were committed again
      - 1 (the same strap piece as 2.0's)
      - 49,170 cells after synthesis, 1.199 mm2 cell area; 989 spare cells; 147,578 decaps
        (4.59 nF); IR VDD 0.236%, VSS 0.229%; worst EM 38.1%
+   * - ``routed_release_2_3``
+     - ``c9e45fd`` (working tree), whole ``make signoff`` at ``d8eb548`` on the same layout
+     - new run from synthesis with the damaged frame type mended in ``ssp_rx`` and ``tag_xlate``,
+       on the fixed outline, pad ring, macro placement and grid; spare groups, decaps, fill, GDS
+     - +0.580 (sign-off, func); flow +0.556
+     - 0
+     - +0.072 (sign-off, fast)
+     - 45 tracks on 42 gcell edges at global route, cleared by detailed route
+     - 1 (the same strap piece as 2.0's)
+     - 49,337 cells after synthesis, 1.208 mm2 cell area; 989 spare cells; 146,900 decaps
+       (4.57 nF); IR VDD 0.247%, VSS 0.220%; worst EM 35.7%; clock trunk 2 segments narrow
