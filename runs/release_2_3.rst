@@ -174,7 +174,15 @@ counts a narrow piece only when it lies outside the net's wide metal, and these 
 failure is a real narrow neck in the trunk. Timing, DRC and the routing checks passed with it,
 and everywhere else the trunk keeps the specification's width.
 
-A routed ECO that fills the corner with a trunk-width rectangle, from (767.615, 899.860) to
-(768.015, 900.340) on Metal5, would cover both pieces. It is not part of this release: any metal
-change needs DRC with every rule and the other layout checks again, which take about two and a
-half hours of sign-off, and the release would have had to land before that run ended.
+A routed ECO that redraws both pieces at the trunk rule's width, along their centre lines, would
+fill the corner. We tried it on a copy of the final database as a probe. Two Metal5 paths with
+the trunk rule from (767.815, 900.060), one to (767.815, 900.540) and one to (768.070, 900.060),
+gave wide boxes from (767.615, 899.860) to (768.015, 900.740) and to (768.270, 900.260), and the
+trunk check then passed, with the two pieces listed inside wide metal::
+
+  trunk: 223 nets, 4217 segments, 1517 of them pin tapers, 4 inside wide metal
+  CLOCK CHECK PASS
+
+The probe is not part of this release, and neither DRC nor the router's own check ran on it. Any
+metal change needs DRC with every rule and the other layout checks again, about two and a half
+hours of sign-off, and this release had to land before such a run could end.
