@@ -503,12 +503,47 @@ module rdy_sched #(
     .index   (dslot_slot)
   );
 
+  // Grants the device may keep after their slot came back. A frame that takes a slot
+  // and is dropped may have arrived on an older grant, or may be an XFER_RDY or a
+  // RESPONSE taken for a damaged DATA frame, so the slot's own grant can still be
+  // unused at the device. Such a target gets a CLEAR at the end of its read or
+  // recovery even without a granted slot left, and no GRANT until ssp_tx takes it.
+  logic [7:0] grant_owed;
+  logic [7:0] owed_now;
+  logic [7:0] owed_clear;
+  logic [7:0] owed_flush;
+
   for (genvar target = 0; target < 8; target++) begin : g_cancel
     logic [7:0] mine;
+    logic       returned;
+    logic       ends;
+
     for (genvar index = 0; index < 8; index++) begin : g_index
       assign mine[index] = buf_cancel[index] && buf_target[index] == 3'(target);
     end
-    assign cancel_mask[target] = |mine;
+
+    assign returned            = ev_dt_drop && buf_state[ev_din] == BUF_FILL && buf_target[ev_din] == 3'(target);
+    assign ends                = (cancel_now && ev_target == 3'(target)) || (abort_bound && bind_target == 3'(target));
+    assign owed_now[target]    = grant_owed[target] || returned;
+    assign owed_clear[target]  = owed_now[target] && ends;
+    assign cancel_mask[target] = |mine || owed_clear[target];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grant_owed[target] <= 1'b0;
+        owed_flush[target] <= 1'b0;
+      end else begin
+        if (returned)
+          grant_owed[target] <= 1'b1;
+        else if (clear_sent[target])
+          grant_owed[target] <= 1'b0;
+
+        if (owed_clear[target])
+          owed_flush[target] <= 1'b1;
+        else if (clear_sent[target])
+          owed_flush[target] <= 1'b0;
+      end
+    end
   end
 
   always_comb begin
@@ -554,13 +589,15 @@ module rdy_sched #(
                                && !bound_active[target]
                                && !(grant_blocked && ev_target == 3'(target))
                                && !(abort_bound && bind_target == 3'(target))
+                               && !owed_flush[target]
                                && others_count < 4'd6;
   end
 
   assign want_bound = |bound_active
                    && !recovery[bind_target]
                    && !(grant_blocked && ev_target == bind_target)
-                   && !abort_bound;
+                   && !abort_bound
+                   && !owed_flush[bind_target];
 
   pick_round #(
     .WIDTH   (8),
@@ -1055,5 +1092,9 @@ module rdy_sched #(
 
   a_dslot_only_granted: assert property (@(posedge clk) disable iff (!rst_n)
     dslot_req |-> dslot_valid);
+
+  // A GRANT in gc when the owed CLEAR is taken would reach the device after it
+  a_owed_clear_last: assert property (@(posedge clk) disable iff (!rst_n)
+    !(gc_valid && owed_flush[gc_target] && clear_sent[gc_target]));
 
 endmodule
