@@ -503,7 +503,11 @@ targets round robin, so a read that waits for its first grant is passed by at
 most one grant of each other target that does not hold the data-in pipe. After a read's RESPONSE, the
 unused grants of its target are cancelled with CLEAR(*t*), sent before any
 later COMMAND frame to *t*, and their slots are returned. The same holds after
-the RESPONSE to an ABORT TASK of a read.
+the RESPONSE to an ABORT TASK of a read, and after the RESPONSE that ends a
+target's nexus recovery. The bridge also sends this CLEAR(*t*) when none of
+the target's slots is still granted, if a frame discarded since the last
+CLEAR(*t*) took a slot of *t* and gave it back (Discards), because the device
+may still hold that slot's grant. It sends no GRANT(*t*) before that CLEAR.
 
 An aborting read keeps receiving grants, one slot at a time within the quota,
 until the RESPONSE to its ABORT TASK, and so does a target in nexus recovery.
@@ -513,8 +517,9 @@ data-in candidate until then.
 
 A DATA frame that the device started before the CLEAR of a nexus recovery
 reached it still arrives, and takes the slot of the next GRANT to that target.
-Until the CLEAR that ends the recovery, the device may therefore hold one
-grant of that target more than the quota.
+Until the CLEAR that ends the recovery, the device may therefore hold grants
+of that target beyond the quota, one for each frame that took a slot without
+using its grant.
 
 A read that ends early on a 1,024-byte boundary leaves no partial packet, so
 the closing pktend commits nothing. The host ends its data-in transfer when it
@@ -782,7 +787,8 @@ CRC is good, and the slot is returned. A frame taken
 this way that was not a DATA frame (the read's own RESPONSE with a damaged
 type, or any frame in recovery) returns a grant that the device still holds.
 No DATA frame of that read follows it, or the recovery discards it, and the
-CLEAR that ends the read or the recovery drops the extra grant. Two limits
+CLEAR that ends the read or the recovery, which is sent for this reason too
+(Grants), drops the extra grant. Two limits
 remain: an XFER_RDY or RESPONSE whose type turns into 01h takes a slot like
 any DATA frame, and a DATA frame whose type and tag are both damaged takes
 none.

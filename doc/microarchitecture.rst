@@ -532,6 +532,14 @@ reservation and grants, and the freeing of slots, tags and records on
 write binding and window, the read staging order and data-in binding, and the
 status pipe arbitration.
 
+A dropped frame that had taken a data-in slot gives the slot back, but the
+device may still hold that slot's grant: the frame can be a DATA frame sent on
+an older grant, or an XFER_RDY or RESPONSE taken for a damaged DATA frame.
+``u_rdy_sched`` therefore marks the target, and at the end of its read, its
+abort or its recovery requests a CLEAR for it (``cancel_mask``) even when no
+slot of the target is still granted. It grants the target nothing until
+``ssp_tx`` has taken that CLEAR (``clear_sent``).
+
 From ``rst_ctl`` it takes ``usb_side_busy`` and ``sas_side_busy``. While
 either is high, every outstanding command is aborted without status and the
 bindings are dropped (``wr_end_req`` only if the usb side is up, since nothing

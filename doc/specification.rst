@@ -96,7 +96,9 @@ frame is staged, and the data-in pipe is unbound and the status pipe idle,
 ``rdy_sched`` binds the data-in pipe and ``uas_tx`` sends Read Ready, then
 streams the command's staged frames in offset order. After the read's
 RESPONSE, any unused grants of that target are cancelled with CLEAR and their
-slots returned. Once the last staged frame has streamed, the bridge strobes
+slots returned. The CLEAR is also sent when a discarded frame gave back a
+slot of that target during the read, since the device may still hold the
+slot's grant. Once the last staged frame has streamed, the bridge strobes
 pktend on pipe 2, which commits a short last packet, and sends the Sense IU.
 
 Status and freeing
