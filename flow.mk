@@ -42,7 +42,7 @@ stamp = $(BRG_STAMPS)/$(1)
 
 .PHONY: FORCE synth floorplan global-place place cts picture picture-cts reference \
     check-floorplan check-flow-faults equivalence check-equivalence-fault early check-eco-spares check-eco-decaps \
-    global-route detail-route eco spares decap fill gds route picture-routed picture-spare probe-pad-straps
+    global-route detail-route eco trunk spares decap fill gds route picture-routed picture-spare probe-pad-straps
 FORCE:
 
 $(BRG_BUILD) $(BRG_STAMPS):
@@ -73,7 +73,8 @@ $(eval $(call stamp_rule,10_global_route,$(BRG_BUILD)/9_cts.odb $(call stage_inp
 $(eval $(call stamp_rule,10_decap,$(BRG_BUILD)/10_global_route.odb $(call stage_inputs,decap),$(call stage_command,decap)))
 $(eval $(call stamp_rule,11_detail_route,$(BRG_BUILD)/10_decap.odb $(call stage_inputs,detail_route),$(detail_route_command)))
 $(eval $(call stamp_rule,12_eco,$(BRG_BUILD)/11_detail_route.odb $(call stage_inputs,eco) constraints/brg_shift.sdc,$(call stage_command,eco)))
-$(eval $(call stamp_rule,13_fill,$(BRG_BUILD)/12_eco.odb $(call stage_inputs,fill),$(fill_command)))
+$(eval $(call stamp_rule,12_trunk,$(BRG_BUILD)/12_eco.odb $(call stage_inputs,trunk),$(call stage_command,trunk)))
+$(eval $(call stamp_rule,13_fill,$(BRG_BUILD)/12_trunk.odb $(call stage_inputs,fill),$(fill_command)))
 
 synth: $(BRG_BUILD)/synth.v
 floorplan: $(BRG_BUILD)/4_power.odb
@@ -85,6 +86,7 @@ picture-cts: $(BRG_BUILD)/brg_cts.png
 global-route: $(BRG_BUILD)/10_global_route.odb
 detail-route: $(BRG_BUILD)/11_detail_route.odb
 eco: $(BRG_BUILD)/12_eco.odb
+trunk: $(BRG_BUILD)/12_trunk.odb
 spares: $(BRG_BUILD)/5_spares.odb
 decap: $(BRG_BUILD)/10_decap.odb
 fill: $(BRG_BUILD)/final.def
@@ -147,6 +149,11 @@ $(BRG_BUILD)/11_detail_route.odb: $(call stamp,11_detail_route)
 
 $(BRG_BUILD)/12_eco.odb: $(call stamp,12_eco)
 	$(call run_stage,$(call stage_command,eco),12_eco)
+
+# The trunk's narrow pieces, which the router leaves where other metal is close, redrawn at its width
+$(BRG_BUILD)/12_trunk.odb: $(call stamp,12_trunk)
+	$(call run_stage,$(call stage_command,trunk),12_trunk)
+	@grep '^trunk: ' $(BRG_BUILD)/12_trunk.log
 
 $(BRG_BUILD)/13_fill.odb $(BRG_BUILD)/final.odb $(BRG_BUILD)/final.def $(BRG_BUILD)/final.v &: $(call stamp,13_fill)
 	$(call run_stage,$(fill_command),13_fill)

@@ -6,7 +6,7 @@ source flow/settings/power.tcl
 source flow/settings/pads.tcl
 source flow/settings/route.tcl
 
-load_stage 12_eco 0
+load_stage 12_trunk 0
 
 filler_placement $filler_cells
 global_connect
