@@ -34,8 +34,9 @@ set decap_eco_share 0.033
 # Cells with this many signal pins or more keep a free site on each side
 set decap_dense_pins 6
 
-# Length of row over which the even fill is spread (um)
-set decap_spread_length 20.0
+# Length of row over which the even fill is spread (um), five of the widest decap, so that a full
+# piece leaves no site that no decap fits
+set decap_spread_length 19.2
 
 # Static drop analysis at the rails' nominal voltage, mapped in square tiles (um)
 set decap_rail_voltage 1.2
