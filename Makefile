@@ -39,7 +39,7 @@ signoff-early: $(BRG_BUILD)/placed.def
 SIGNOFF_OUT := build/signoff/brg
 SIGNOFF_ARGS ?=
 signoff_steps := check-floorplan check-scan check-xreset check-clock check-em check-ir check-bist check-eco-spares \
-    check-eco-decaps equivalence check-equivalence-fault
+    check-eco-decaps check-trunk-stage equivalence check-equivalence-fault
 
 signoff: route
 	@failed=; \

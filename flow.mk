@@ -41,7 +41,7 @@ endef
 stamp = $(BRG_STAMPS)/$(1)
 
 .PHONY: FORCE synth floorplan global-place place cts picture picture-cts reference \
-    check-floorplan check-flow-faults equivalence check-equivalence-fault early check-eco-spares check-eco-decaps \
+    check-floorplan check-flow-faults equivalence check-equivalence-fault early check-eco-spares check-eco-decaps check-trunk-stage \
     global-route detail-route eco trunk spares decap fill gds route picture-routed picture-spare probe-pad-straps
 FORCE:
 
@@ -291,6 +291,17 @@ eco_case = rm -rf $(BRG_BUILD)/$(1) && mkdir -p $(BRG_BUILD)/$(1) && cp $(BRG_BU
     tail -n 5 $(BRG_BUILD)/$(1)/eco.log; echo "eco case: the stage stopped"; exit 1; fi; \
     grep "$$(sed -n 's/^\# expect: //p' tests/cases/$(2).tcl)" $(BRG_BUILD)/$(1)/eco.log || { echo "eco case: the case was not planted"; exit 1; }
 routed_nets = $(1) $(PLACE_ROUTE) $(2) > $(3) 2>&1
+
+# The trunk stage must stop where no box of the trunk's width fits beside other metal
+check-trunk-stage: $(BRG_BUILD)/12_eco.odb
+	@mkdir -p $(BRG_BUILD)/trunk_case
+	@cp $(BRG_BUILD)/12_eco.odb $(BRG_BUILD)/trunk_case/
+	@case=tests/cases/trunk_crowded.tcl; \
+	if BRG_BUILD=$(BRG_BUILD)/trunk_case BRG_FLOW_CASE=$$case $(call stage_command,trunk) > $(BRG_BUILD)/trunk_case/trunk.log 2>&1; then \
+	    echo "trunk case: the stage went on"; exit 1; fi; \
+	grep -q "$$(sed -n 's/^# expect: //p' $$case)" $(BRG_BUILD)/trunk_case/trunk.log || { \
+	    echo "trunk case: stopped for another reason"; tail -n 5 $(BRG_BUILD)/trunk_case/trunk.log; exit 1; }; \
+	echo "trunk case: $$(grep -o 'trunk: .*can only be covered.*' $(BRG_BUILD)/trunk_case/trunk.log)"
 
 check-eco-spares: $(BRG_BUILD)/11_detail_route.odb
 	@$(call eco_case,eco_case,eco_spare_tie)
