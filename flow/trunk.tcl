@@ -217,6 +217,8 @@ proc box_places {low high size} {
     }
     return $places
 }
+# Boxes step by the manufacturing grid, and a box is at least one step longer than wide, so that its
+# path has two distinct points on the grid
 set place_step [expr {[[ord::get_db_tech] getManufacturingGrid] > 0 ? [[ord::get_db_tech] getManufacturingGrid] : 5}]
 
 set trunk_nets [lmap net [$block getNets] { expr {[$net getNonDefaultRule] eq $rule ? $net : [continue]} }]
@@ -235,7 +237,7 @@ foreach net $trunk_nets {
         }
         set wide [$layer_rule getWidth]
         set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
-        set length [expr {max($wide, $horizontal ? $x1 - $x0 : $y1 - $y0)}]
+        set length [expr {max($wide + $place_step, $horizontal ? $x1 - $x0 : $y1 - $y0)}]
         set clearance [expr {max([$layer getSpacing], [$layer getSpacing $wide $length])}]
         set reach [expr {$wide + $clearance}]
         set window [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
@@ -243,8 +245,7 @@ foreach net $trunk_nets {
         set best ""
         foreach u [box_places $x0 $x1 [expr {$horizontal ? $length : $wide}]] {
             foreach v [box_places $y0 $y1 [expr {$horizontal ? $wide : $length}]] {
-                set place [list $u $v [expr {$u + ($horizontal ? max($length, $x1 - $x0) : $wide)}] \
-                    [expr {$v + ($horizontal ? $wide : max($length, $y1 - $y0))}]]
+                set place [list $u $v [expr {$u + ($horizontal ? $length : $wide)}] [expr {$v + ($horizontal ? $wide : $length)}]]
                 set nearest ""
                 foreach other $others {
                     set distance [gap $place [lrange $other 1 4]]
@@ -271,12 +272,11 @@ foreach net $trunk_nets {
         # The path's centre line, its ends half the width inside the box
         lassign $place u0 v0 u1 v1
         set half [expr {$wide / 2}]
+        set from [list [expr {$u0 + $half}] [expr {$v0 + $half}]]
         if {$horizontal} {
-            set from [list [expr {$u0 + $half}] [expr {$v0 + $half}]]
-            set to [list [expr {max($u1 - $half, $u0 + $half + 1)}] [expr {$v0 + $half}]]
+            set to [list [expr {$u1 - $half}] [expr {$v0 + $half}]]
         } else {
-            set from [list [expr {$u0 + $half}] [expr {$v0 + $half}]]
-            set to [list [expr {$u0 + $half}] [expr {max($v1 - $half, $v0 + $half + 1)}]]
+            set to [list [expr {$u0 + $half}] [expr {$v1 - $half}]]
         }
         $encoder newPath $layer ROUTED $layer_rule
         $encoder addPoint {*}$from
