@@ -66,7 +66,7 @@ the ten core supply pads feeds the core ring through straps of its own on the
 top metals, which the power stage draws before placement (record *Supply pad
 straps of release 1.1* shows why).
 
-The rows also hold 146,900 decap cells, about 4.6 nF by the
+The rows also hold 147,485 decap cells, about 4.6 nF by the
 estimated capacitance of each cell. The specification, section Decoupling,
 derives a need of 9.74 nF from the charge that the core draws at each clock
 edge, and the free rows cannot hold it, so the shortfall of 5.1 nF is an open

@@ -917,8 +917,8 @@ of the budget. Together with the cells' 0.26 nF it gives a droop of 400 pC /
 5.04 nF = 79 mV by this budget, which would cost the worst path 1.47 ns against
 its 0.885 ns of slack. The real droop is lower by what the grid and the pads
 supply during the edge and by the capacitance left out above. Only an analysis
-of dynamic drop can tell by how much. The decap stage inserts 4.57 nF
-(146,900 cells in release 2.3), a little less than this estimate of what fits,
+of dynamic drop can tell by how much. The decap stage inserts 4.61 nF
+(147,485 cells in release 2.4), a little less than this estimate of what fits,
 because it also keeps a free site beside each of the densest cells (record
 *Decap cells and spare groups of release 2.0*).
 
