@@ -1478,6 +1478,7 @@ module brg_runs (
     stop_traffic();
     drain();
     probe_records();
+    recovery_xfer_grant();
   endtask
 
   // Commands to a target in nexus recovery wait in their slots with their CDBs in
@@ -1486,6 +1487,64 @@ module brg_runs (
   // commands to both kinds of target then take the records until the next one
   // gets TASK SET FULL, while a command that need not wait is still taken. An
   // ABORT TASK of a waiting command frees it and its record at once.
+  // An XFER_RDY of a write that a SAS reset ended arrives in nexus recovery and
+  // takes the reserved slot of a grant that the device keeps. Every target
+  // holds back its answer to the I_T NEXUS RESET, so six hold grants and the
+  // returned slot goes to one that waits. The target whose grant came first is
+  // the furthest from its next turn, so the XFER_RDY comes from it.
+  task automatic recovery_xfer_grant();
+    brg_cmd writes[TARGETS];
+    brg_sas_frame f;
+    bit [31:0] payload[$];
+    realtime limit;
+    int chosen = -1;
+    int waiting = 0;
+    bit held;
+    dev.grant_accounting = 1;
+    for (int t = 0; t < TARGETS; t++) begin
+      writes[t] = new_write(fresh_tag(), t, 4096);
+      writes[t].first_delay_ns = 1.0e9;
+      host.send(writes[t]);
+    end
+    foreach (writes[t]) await_issued(writes[t]);
+
+    for (int t = 0; t < TARGETS; t++) dev.targets[t].hold_recovery = 1;
+    soft_reset(SAS_RESET, 0);
+    limit = $realtime + 50000.0;
+    do begin
+      held = 1;
+      foreach (dev.targets[t]) if (!dev.targets[t].recovery_reply_held) held = 0;
+      if (!held) #(200.0);
+    end while (!held && $realtime < limit);
+    #(3000.0);
+    foreach (dev.targets[t]) begin
+      if (dev.targets[t].grants == 0) waiting++;
+      else if (chosen < 0 || dev.targets[t].grant_ns < dev.targets[chosen].grant_ns) chosen = t;
+    end
+    if (chosen < 0) begin
+      fail("no target in nexus recovery holds a grant");
+      chosen = 4;
+    end
+    note($sformatf("XFER_RDY from target %0d in recovery, with %0d targets waiting for a grant", chosen, waiting));
+
+    payload = '{32'h0, 32'd4096, 32'h0};
+    f = build_frame(chosen, FT_XFER_RDY, 16'(writes[chosen].sas_tag), 32'h0, payload);
+    dev.inject(f);
+    refm.discard_count++;
+    limit = $realtime + 20000.0;
+    while ((dev.injections.size() != 0 || dev.current == f) && $realtime < limit) #(100.0);
+    #(3000.0);
+    dev.targets[chosen].release_recovery();
+    limit = $realtime + 50000.0;
+    while (dev.targets[chosen].recovering && $realtime < limit) #(100.0);
+    #(3000.0);
+    foreach (dev.targets[t]) dev.targets[t].release_recovery();
+    wait_recovery();
+    read_beside_bound(chosen, (chosen + 1) % TARGETS);
+    dev.grant_accounting = 0;
+    drain();
+  endtask
+
   task automatic recovery_records();
     brg_cmd held[$];
     brg_cmd list[$];
@@ -1690,6 +1749,73 @@ module brg_runs (
     start_traffic(1024, 8192, 1);
     #(30000.0);
     stop_traffic();
+    drain();
+    paused_data_grant();
+  endtask
+
+  // A read of 2,048 bytes to target t while a read of another target holds the
+  // data-in pipe and the host keeps that pipe full. The read of t then has one
+  // slot, and its second DATA frame waits for a second grant. The host frees
+  // the pipe once t's read has answered, or 20 us after its first frame.
+  task automatic read_beside_bound(int t, int other);
+    brg_cmd bound = new_read(fresh_tag(), other, 4096);
+    brg_cmd c = new_read(fresh_tag(), t, 2048);
+    realtime limit = $realtime + 50000.0;
+    bound.throttle_at = 4;
+    host.send(bound);
+    while (!usb_hold_in[2] && $realtime < limit) #(100.0);
+    if (!usb_hold_in[2]) fail($sformatf("%s: no data-in within 50 us", bound.name()));
+    host.send(c);
+    limit = $realtime + 50000.0;
+    while (c.frames_out == 0 && $realtime < limit) #(100.0);
+    if (c.frames_out == 0) fail($sformatf("%s: no DATA frame within 50 us beside the bound %s", c.name(), bound.name()));
+    limit = $realtime + 20000.0;
+    while (!c.responded && $realtime < limit) #(100.0);
+    usb_hold_in[2] = 0;
+    await(bound, 100000.0);
+    await(c, 100000.0);
+  endtask
+
+  // A DATA frame that the device started on a grant before a USB reset, and
+  // paused after h1, spans the recovery's CLEAR and ends after the recovery's
+  // new GRANT of its target, so it takes that grant's slot. Target 6 gets the
+  // last grant before the reset, so that the round robin serves target 7 first
+  // after it. Targets 0 to 6 hold back their answers to the I_T NEXUS RESET
+  // until target 7's recovery has ended.
+  task automatic paused_data_grant();
+    brg_cmd first;
+    brg_cmd second;
+    realtime limit;
+    dev.grant_accounting = 1;
+    first = new_read(fresh_tag(), 7, 1024);
+    first.pause_data_at = 3;
+    sas_hold_paused = 1;
+    sas_paused_seen = 0;
+    host.send(first);
+    limit = $realtime + 50000.0;
+    while (!sas_paused_seen && $realtime < limit) #(50.0);
+    if (!sas_paused_seen) fail($sformatf("%s: its DATA frame never started", first.name()));
+    second = new_read(fresh_tag(), 6, 1024);
+    host.send(second);
+    limit = $realtime + 50000.0;
+    while (dev.targets[6].grants == 0 && $realtime < limit) #(50.0);
+    if (dev.targets[6].grants == 0) fail($sformatf("%s: no GRANT(6) within 50 us", second.name()));
+
+    for (int t = 0; t < 7; t++) dev.targets[t].hold_recovery = 1;
+    soft_reset(USB_RESET, 0);
+    limit = $realtime + 50000.0;
+    while (!(dev.targets[7].clear_ns > soft_edge_ns && dev.targets[7].grants > 0) && $realtime < limit) #(100.0);
+    if (dev.targets[7].grants == 0)
+      fail("target 7 got no GRANT in its recovery after the round robin's last grant went to target 6");
+    else note($sformatf("GRANT(7) in recovery at %0.1f ns, with target 7's DATA frame paused after h1", dev.targets[7].grant_ns));
+    sas_hold_paused = 0;
+    limit = $realtime + 50000.0;
+    while (dev.targets[7].recovering && $realtime < limit) #(100.0);
+    #(3000.0);
+    for (int t = 0; t < 7; t++) dev.targets[t].release_recovery();
+    wait_recovery();
+    read_beside_bound(7, 5);
+    dev.grant_accounting = 0;
   endtask
 
   // ------------------------------------------------------------------

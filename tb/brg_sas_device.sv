@@ -31,6 +31,10 @@ package brg_sas_device_pkg;
     bit grant_turns;
     int most_passed;
 
+    // While set, a grant that no slot backs must not outlive the end of its
+    // read or recovery into the next COMMAND frame's grants or DATA
+    bit grant_accounting;
+
     function new(brg_scoreboard board, brg_ref_model model);
       sb = board;
       refm = model;
@@ -59,7 +63,10 @@ package brg_sas_device_pkg;
       ctl = current.ctls[current.index];
       current.index++;
       if (current.index == current.words.size()) begin
-        if (current.target >= 0 && current.target < TARGETS) targets[current.target].sent(current, now + SAS_NS);
+        if (current.target >= 0 && current.target < TARGETS) begin
+          targets[current.target].frame_taken(current);
+          targets[current.target].sent(current, now + SAS_NS);
+        end
         current = null;
       end
     endfunction
@@ -77,7 +84,11 @@ package brg_sas_device_pkg;
         if (i < 0) continue;
         current = targets[t].queue[i];
         targets[t].queue.delete(i);
-        if (current.use_grant) targets[t].grants--;
+        if (current.use_grant) begin
+          if (targets[t].grants == targets[t].unreserved)
+            unreserved_check(t, $sformatf("DATA frame of target %0d (tag %0d) on a grant", t, current.tag));
+          targets[t].spend_grant();
+        end
         current.index = 0;
         next_target = (t + 1) % TARGETS;
         return;
@@ -118,7 +129,10 @@ package brg_sas_device_pkg;
             trace_note($sformatf("%s to target %0d", word[31:28] == DK_GRANT ? string'("GRANT") : string'("CLEAR"), rx_target));
           case (word[31:28])
             DK_GRANT: grant(rx_target);
-            DK_CLEAR: targets[rx_target].on_clear();
+            DK_CLEAR: begin
+              if (current != null && current.target == rx_target && current.use_grant && current.index > 0) current.spans_clear = 1;
+              targets[rx_target].on_clear();
+            end
             DK_FRAME: begin
               in_frame = 1;
               rx_words.delete();
@@ -161,6 +175,7 @@ package brg_sas_device_pkg;
               fail($sformatf("target %0d still waits for its first grant after %0d reads of other targets got theirs", k,
                              GRANT_PASS_LIMIT + 1));
           end
+      unreserved_check(t, $sformatf("GRANT(%0d)", t));
       targets[t].on_grant();
       for (int k = 0; k < TARGETS; k++) begin
         total += targets[k].grants;
@@ -170,6 +185,13 @@ package brg_sas_device_pkg;
       if (total > DIN_SLOTS) fail($sformatf("%0d unused grants, more than %0d data-in slots", total, DIN_SLOTS));
       if (wide > 1) fail("two targets hold more than one unused grant each");
       if (total - largest > 6) fail($sformatf("targets other than the bound read hold %0d grants", total - largest));
+    endfunction
+
+    function void unreserved_check(int t, string what);
+      brg_sas_target tg = targets[t];
+      if (!grant_accounting || tg.unreserved == 0 || !tg.end_seen || !tg.command_since_end) return;
+      fail($sformatf("%s after the COMMAND frame of %s, while the device holds %0d grant(s) of target %0d that no slot backs: no CLEAR(%0d) since the end of %s",
+                     what, tg.command_what, tg.unreserved, t, t, tg.ended_what));
     endfunction
 
     // A whole frame from the bridge: header, CRC and payload checks, then its target

@@ -14,6 +14,7 @@ package brg_sas_target_pkg;
     brg_sas_frame queue[$];
     int grants;
     int grant_total;
+    realtime grant_ns;
     bit grant_wanted;
     int grants_passed;
     brg_cmd read_live;
@@ -29,6 +30,18 @@ package brg_sas_target_pkg;
     realtime recovered_ns;
     realtime reset_ns;
     real command_grace_ns;
+
+    // Grants that no reserved slot backs. A frame that takes a slot without a
+    // grant of its own, or on a grant from before the last CLEAR, leaves the
+    // device one grant ahead of the bridge, and only a CLEAR drops it. The
+    // bridge must send that CLEAR at the end of the read or recovery
+    // (ended_what) before the next COMMAND frame is followed by grants.
+    int unreserved;
+    bit recovering;
+    bit end_seen;
+    bit command_since_end;
+    string ended_what;
+    string command_what;
 
     // Aborted commands whose TASK response is withheld
     brg_cmd held_aborts[$];
@@ -194,6 +207,12 @@ package brg_sas_target_pkg;
         fail($sformatf("%s issued while %s holds target %0d", c.name(), read_live.name(), index));
       if (read_live == null && read_ended && grants > 0)
         fail($sformatf("target %0d: COMMAND of %s while %0d grants of an ended read are not cleared", index, c.name(), grants));
+      if (end_seen) begin
+        command_since_end = 1;
+        command_what = c.name();
+        if (unreserved > 0)
+          trace_note($sformatf("COMMAND frame of %s while %0d grants of target %0d have no slot", c.name(), unreserved, index));
+      end
       c.issued = 1;
       c.sas_tag = sas_tag;
       c.issued_ns = now;
@@ -340,11 +359,15 @@ package brg_sas_target_pkg;
     function void on_grant();
       grants++;
       grant_total++;
+      grant_ns = $realtime;
       grant_wanted = 0;
     endfunction
 
     function void on_clear();
       grants = 0;
+      unreserved = 0;
+      end_seen = 0;
+      command_since_end = 0;
       grant_wanted = 0;
       read_ended = 0;
       clear_ns = $realtime;
@@ -402,6 +425,7 @@ package brg_sas_target_pkg;
         for (int i = 0; i < bytes; i += 4) payload.push_back(data_word(c.id, offset + i, 0));
         f = build_frame(index, FT_DATA, 16'(c.sas_tag), 32'(offset), payload);
         f.use_grant = 1;
+        if (offset == 0) f.pause_at = c.pause_data_at;
         if (offset / c.frame_bytes == c.inject_frame)
           put_with_injections(f, c, INJ_DATA_CRC | INJ_DATA_OFFSET | INJ_DATA_SOURCE | INJ_DATA_DESCRIPTOR | INJ_DATA_FILL
                                     | INJ_DATA_HEADER_CRC | INJ_DATA_TYPE_UNKNOWN | INJ_DATA_TYPE_XFER_RDY);
@@ -471,14 +495,46 @@ package brg_sas_target_pkg;
                                 | INJ_RESP_TYPE | INJ_RESP_LONG | INJ_RESP_BIG_TAG | INJ_TMF_TAG);
     endfunction
 
+    // The bridge takes a reserved slot for every DATA frame, and for an
+    // XFER_RDY or a frame of unknown type while the target is in recovery or
+    // when it carries the tag of the issued read
+    function void frame_taken(brg_sas_frame f);
+      bit [7:0] kind;
+      bit [15:0] tag;
+      bit takes;
+      if (f.words.size() < 7) return;
+      kind = f.words[1][31:24];
+      tag = f.words[5][31:16];
+      if (f.use_grant) takes = f.spans_clear;
+      else takes = kind == FT_DATA || (kind != FT_RESPONSE && (recovering || (read_live != null && tag == 16'(read_live.sas_tag))));
+      if (takes && grants > unreserved) unreserved++;
+    endfunction
+
+    // A DATA frame starts; with every grant unbacked the bridge has no slot for it
+    function void spend_grant();
+      if (grants == unreserved) unreserved--;
+      grants--;
+    endfunction
+
+    function void read_or_recovery_ended(string what);
+      end_seen = 1;
+      command_since_end = 0;
+      ended_what = what;
+    endfunction
+
     // The device finished sending f
     function void sent(brg_sas_frame f, realtime now);
       brg_cmd c = f.cmd;
       if (f.ends != null && read_live == f.ends) begin
+        read_or_recovery_ended($sformatf("the abort of %s", read_live.name()));
         read_live = null;
         read_ended = 1;
       end
-      if (!f.injected && f.frame_type == FT_RESPONSE && f.tag == ITNR_TAG) refm.recovery_ended(index);
+      if (!f.injected && f.frame_type == FT_RESPONSE && f.tag == ITNR_TAG) begin
+        recovering = 0;
+        read_or_recovery_ended("its nexus recovery");
+        refm.recovery_ended(index);
+      end
       if (f.injected || c == null) return;
       if (f.frame_type == FT_DATA) c.frames_out++;
       if (f.frame_type == FT_XFER_RDY && f.first_window && c.first_xfer_ns == 0) c.first_xfer_ns = now;
@@ -488,6 +544,7 @@ package brg_sas_target_pkg;
         c.responded = 1;
         refm.responded(c);
         if (read_live == c) begin
+          read_or_recovery_ended(c.name());
           read_live = null;
           read_ended = 1;
         end
@@ -497,6 +554,8 @@ package brg_sas_target_pkg;
     // The bridge was reset: it owes this target a CLEAR and an I_T NEXUS RESET
     function void reset_notice(real grace_ns, bit pin);
       recovery_needed = 1;
+      recovering = 1;
+      end_seen = 0;
       clear_seen = 0;
       reset_ns = $realtime;
       command_grace_ns = grace_ns;

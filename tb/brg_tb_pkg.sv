@@ -313,6 +313,7 @@ package brg_tb_pkg;
     int inject_frame;
     int bad_responses[$];
     int pause_response_at = -1;
+    int pause_data_at = -1;
     int throttle_at = -1;
     bit respond_before_data;
 
@@ -408,6 +409,7 @@ package brg_tb_pkg;
     realtime not_before_ns;
     int index;
     int pause_at = -1;
+    bit spans_clear;
   endclass
 
   // Control codes of every word of an item
