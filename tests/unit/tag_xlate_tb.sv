@@ -310,25 +310,6 @@ module tag_xlate_tb;
     end
   end
 
-  always @(posedge clk) begin
-    if (cf_valid && cf_ready) begin
-      cf_queue.push_back({cf_kind, cf_target, cf_tag, cf_attr, cf_cdb, cf_function, cf_managed_tag});
-      if (cf_kind == CF_CLEAR)
-        device_grants[cf_target] = 0;
-      if (cf_kind == CF_COMMAND && !read_open[cf_target] && device_grants[cf_target] != 0)
-        check(1'b0, $sformatf("COMMAND to target %0d with %0d stale grants", cf_target, device_grants[cf_target]));
-      if (cf_kind == CF_COMMAND && is_candidate(cf_cdb[127:120])) begin
-        check(!read_open[cf_target], $sformatf("second read issued to target %0d", cf_target));
-        read_open[cf_target] = 1'b1;
-        read_tag[cf_target]  = cf_tag[4:0];
-      end
-    end
-    if (gc_valid && gc_ready) begin
-      device_grants[gc_target] = device_grants[gc_target] + 1;
-      grants_sent = grants_sent + 1;
-    end
-  end
-
   // ssp_rx: issued data-in candidates against the COMMAND frames of reads
   logic [1:0] side_busy_seen = '0;
   logic       side_reset = 1'b0;
@@ -452,6 +433,100 @@ module tag_xlate_tb;
     cand_before       <= rst_n ? din_cand_valid : 8'h00;
     side_reset_before <= side_reset;
   end
+
+  // Grant ledger. Every GRANT that ssp_tx takes reserves a slot in tag_xlate until a
+  // frame takes it or a CLEAR of its target cancels it. A frame that takes a slot
+  // without spending a grant at the device (an XFER_RDY in recovery, a damaged
+  // RESPONSE, a DATA frame started on an older grant) leaves the device a grant ahead
+  // of the reserved slots. Once the target's read or recovery has ended, that grant is
+  // owed a CLEAR, which must reach the device before the next GRANT of the target.
+  int         reserved [8];
+  bit         clear_owed [8];
+  bit         owed_reported [8];
+  string      owed_reason [8];
+  logic [7:0] cand_seen = '0;
+  logic [7:0] recovery_seen = '0;
+  int         ledger_looks = 0;
+  int         ledger_excesses = 0;
+  int         ledger_cleared = 0;
+
+  initial begin
+    for (int target = 0; target < 8; target++) begin
+      reserved[target]      = 0;
+      clear_owed[target]    = 1'b0;
+      owed_reported[target] = 1'b0;
+      owed_reason[target]   = "";
+    end
+  end
+
+  function automatic void ledger_look(input int target, input string where);
+    ledger_looks++;
+    if (device_grants[target] > reserved[target] && !clear_owed[target]) begin
+      clear_owed[target]  = 1'b1;
+      owed_reason[target] = $sformatf("%s at cycle %0d, device %0d grants, %0d slots reserved", where, cycle,
+                                      device_grants[target], reserved[target]);
+      ledger_excesses++;
+    end
+  endfunction
+
+  // ssp_tx serves a GRANT ahead of a CLEAR taken in the same cycle
+  always @(posedge clk) begin
+    if (gc_valid && gc_ready) begin
+      if (!owed_reported[gc_target])
+        check(!clear_owed[gc_target], $sformatf("GRANT(%0d) before the CLEAR(%0d) owed since the %s", gc_target,
+                                                gc_target, owed_reason[gc_target]));
+      owed_reported[gc_target] = clear_owed[gc_target];
+      device_grants[gc_target] = device_grants[gc_target] + 1;
+      reserved[gc_target]      = reserved[gc_target] + 1;
+      grants_sent = grants_sent + 1;
+    end
+    if (dslot_req && dslot_valid) begin
+      check(reserved[dslot_target] > 0, $sformatf("slot of target %0d taken with no GRANT(%0d) outstanding since its last CLEAR",
+                                                   dslot_target, dslot_target));
+      if (reserved[dslot_target] > 0)
+        reserved[dslot_target] = reserved[dslot_target] - 1;
+    end
+    if (cf_valid && cf_ready) begin
+      cf_queue.push_back({cf_kind, cf_target, cf_tag, cf_attr, cf_cdb, cf_function, cf_managed_tag});
+      if (cf_kind == CF_CLEAR) begin
+        device_grants[cf_target] = 0;
+        reserved[cf_target]      = 0;
+        if (clear_owed[cf_target])
+          ledger_cleared++;
+        clear_owed[cf_target]    = 1'b0;
+        owed_reported[cf_target] = 1'b0;
+      end
+      if (cf_kind == CF_COMMAND && !din_cand_valid[cf_target] && !recovery[cf_target])
+        ledger_look(cf_target, $sformatf("COMMAND frame to target %0d", cf_target));
+      if (cf_kind == CF_COMMAND && !read_open[cf_target] && device_grants[cf_target] != 0)
+        check(1'b0, $sformatf("COMMAND to target %0d with %0d stale grants", cf_target, device_grants[cf_target]));
+      if (cf_kind == CF_COMMAND && is_candidate(cf_cdb[127:120])) begin
+        check(!read_open[cf_target], $sformatf("second read issued to target %0d", cf_target));
+        read_open[cf_target] = 1'b1;
+        read_tag[cf_target]  = cf_tag[4:0];
+      end
+    end
+
+    // A read ends where its candidate drops outside a side reset, a recovery where its bit drops
+    if (rst_n && !usb_side_busy && !sas_side_busy && side_busy_seen == 2'b00 && !side_reset && !side_reset_before) begin
+      for (int target = 0; target < 8; target++) begin
+        if (cand_seen[target] && !din_cand_valid[target])
+          ledger_look(target, $sformatf("end of the read on target %0d", target));
+        if (recovery_seen[target] && !recovery[target])
+          ledger_look(target, $sformatf("end of the recovery of target %0d", target));
+      end
+    end
+    cand_seen     <= rst_n ? din_cand_valid : 8'h00;
+    recovery_seen <= rst_n ? recovery : 8'h00;
+  end
+
+  // Once every CLEAR has had time to go out, no target may be owed one
+  task automatic ledger_settled(input string what);
+    for (int target = 0; target < 8; target++)
+      check(!clear_owed[target] && device_grants[target] <= reserved[target],
+            $sformatf("%s: target %0d, device %0d grants, %0d slots reserved, CLEAR owed %0b (%s)", what, target,
+                      device_grants[target], reserved[target], clear_owed[target], owed_reason[target]));
+  endtask
 
   // uas_tx: one IU at a time, first Write Ready word written one cycle after it is taken
   typedef struct packed {
@@ -1824,6 +1899,279 @@ module tag_xlate_tb;
     check(total_grants() == 0, "grants of the candidate test cleared");
   endtask
 
+  // Device side of a returned slot. claim_slot takes the reserved slot of a target for a
+  // frame on which the device spent no grant. device_data sends a DATA frame on a grant
+  // that the device holds, waiting for one if it has none.
+  task automatic claim_slot(input logic [2:0] target, output bit took, output logic [2:0] slot);
+    @(negedge clk);
+    dslot_target = target;
+    #1;
+    took = dslot_valid;
+    slot = dslot_slot;
+    dslot_req = dslot_valid;
+    @(negedge clk);
+    dslot_req = 1'b0;
+  endtask
+
+  task automatic device_data(input logic [2:0] target, input logic [15:0] tag, input logic [31:0] offset,
+                             input logic [31:0] length, output bit took, input string what);
+    logic [2:0] slot;
+    for (int waited = 0; waited < 2000 && device_grants[target] == 0; waited++)
+      @(negedge clk);
+    check(device_grants[target] > 0, $sformatf("%s: device holds a grant of target %0d", what, target));
+    device_grants[target] = device_grants[target] - 1;
+    claim_slot(target, took, slot);
+    idle(3);
+    send_frame(FR_DATA, target, tag, offset, length, 1'b1, took, slot, 8'h00, 2'd0, 8'h00, 6'd0, 1'b0, 5'd0);
+  endtask
+
+  // Next COMMAND frame to a target, past any CLEARs in front of it
+  task automatic find_command(input logic [2:0] target, output cf_item_t item, input string what);
+    item = '0;
+    item.kind = CF_CLEAR;
+    for (int waited = 0; waited < 400 && item.kind != CF_COMMAND; waited++) begin
+      @(negedge clk);
+      while (cf_queue.size() != 0 && item.kind != CF_COMMAND)
+        item = cf_queue.pop_front();
+    end
+    check(item.kind == CF_COMMAND && item.target == target,
+          $sformatf("%s: COMMAND frame to target %0d, kind %0d target %0d seen", what, target, item.kind, item.target));
+  endtask
+
+  task automatic find_ui(input logic [1:0] kind, input logic [15:0] tag, output ui_item_t item, input string what);
+    int index;
+    index = -1;
+    item  = '0;
+    for (int waited = 0; waited < 2000 && index < 0; waited++) begin
+      @(negedge clk);
+      for (int position = 0; position < ui_queue.size() && index < 0; position++)
+        if (ui_queue[position].kind == kind && ui_queue[position].tag == tag)
+          index = position;
+    end
+    check(index >= 0, $sformatf("%s: IU kind %0d tag %h", what, kind, tag));
+    if (index >= 0) begin
+      item = ui_queue[index];
+      ui_queue.delete(index);
+    end
+  endtask
+
+  // Recovery frames after a side reset, answered later by the test itself
+  task automatic recovery_frames();
+    cf_item_t item;
+    for (int target = 0; target < 8; target++)
+      expect_cf(CF_CLEAR, 3'(target), 16'd0, item, "recovery CLEAR");
+    for (int target = 0; target < 8; target++)
+      expect_cf(CF_TASK, 3'(target), 16'd33, item, "recovery I_T NEXUS RESET");
+  endtask
+
+  // Wait for a recovery GRANT of one target. Should the quota have gone to others
+  // first, their recoveries end one by one until it comes.
+  task automatic recovery_grant(input logic [2:0] target, inout logic [7:0] answered);
+    for (int round = 0; round < 8 && device_grants[target] == 0; round++) begin
+      for (int waited = 0; waited < 200 && device_grants[target] == 0; waited++)
+        @(negedge clk);
+      for (int other = 0; other < 8 && device_grants[target] == 0; other++) begin
+        if (other != int'(target) && !answered[other] && device_grants[other] != 0) begin
+          response(3'(other), 16'd33, 8'h00, 2'd1, 8'h00, 6'd0);
+          answered[other] = 1'b1;
+          break;
+        end
+      end
+    end
+    idle(20);
+    $display("recovery grants held by the device: %0d %0d %0d %0d %0d %0d %0d %0d, recoveries answered %b", device_grants[0],
+             device_grants[1], device_grants[2], device_grants[3], device_grants[4], device_grants[5], device_grants[6],
+             device_grants[7], answered);
+    check(device_grants[target] == 1, $sformatf("recovery grants target %0d", target));
+  endtask
+
+  // A read of 2,048 bytes to a target, while a read of another target holds the
+  // data-in pipe. It may be granted one slot only until the other read ends, and the
+  // device sends its second frame as soon as it holds a grant for it.
+  task automatic later_read(input logic [2:0] target, input logic [2:0] other, input logic [15:0] tag);
+    logic [15:0] other_sas;
+    logic [15:0] target_sas;
+    bit          took;
+    bit          second_sent;
+    int          streamed;
+
+    dcmd_queue.delete();
+    command(tag, other, 8'h28);
+    find_command(other, cf_item, "read that holds the data-in pipe");
+    other_sas = cf_item.tag;
+    device_data(other, other_sas, 32'd0, 32'd1024, took, "frame of the other read");
+    find_ui(UI_RREADY, tag, ui_item, "other read bound");
+
+    command(tag + 16'd1, target, 8'h28);
+    find_command(target, cf_item, "later read");
+    target_sas = cf_item.tag;
+    idle(40);
+    device_data(target, target_sas, 32'd0, 32'd1024, took, "first frame of the later read");
+    check(took, $sformatf("first DATA frame of the later read on target %0d finds a reserved slot", target));
+    idle(10);
+    second_sent = 1'b0;
+    if (device_grants[target] > 0) begin
+      device_data(target, target_sas, 32'd1024, 32'd1024, took, "second frame of the later read");
+      check(took, $sformatf("second DATA frame of the later read on target %0d, sent on a grant the device holds, finds a reserved slot",
+                            target));
+      second_sent = 1'b1;
+    end
+
+    response(other, other_sas, 8'h00, 2'd0, 8'h00, 6'd0);
+    find_ui(UI_SENSE, tag, ui_item, "other read ends");
+    find_ui(UI_RREADY, tag + 16'd1, ui_item, "later read bound");
+    if (!second_sent) begin
+      device_data(target, target_sas, 32'd1024, 32'd1024, took, "second frame of the later read");
+      check(took, $sformatf("second DATA frame of the later read on target %0d finds a reserved slot", target));
+    end
+    idle(20);
+    response(target, target_sas, 8'h00, 2'd0, 8'h00, 6'd0);
+    find_ui(UI_SENSE, tag + 16'd1, ui_item, "later read ends");
+    check(ui_item.status == 8'h00, "later read ends GOOD");
+    streamed = 0;
+    foreach (dcmd_queue[index])
+      if (!dcmd_queue[index].close)
+        streamed++;
+    check(streamed == 3, $sformatf("every byte of both reads streamed: 3 frames expected, %0d seen", streamed));
+    drain(100);
+    wait_slots(0, "later read freed");
+  endtask
+
+  // A write to target 4 is outstanding at a reset of the SAS side, and its drive has
+  // already sent an XFER_RDY. In recovery that XFER_RDY takes the slot of the GRANT(4)
+  // that the device still holds, is discarded and gives the slot back.
+  task automatic test_grant_recovery_xfer();
+    bit         took;
+    logic [2:0] slot;
+    logic [7:0] answered;
+    command(16'h7A00, 3'd4, 8'h2A);
+    expect_cf(CF_COMMAND, 3'd4, 16'd0, cf_item, "write on target 4");
+    idle(10);
+    sas_side_busy = 1'b1;
+    idle(30);
+    sas_side_busy = 1'b0;
+    recovery_frames();
+    answered = 8'h00;
+    recovery_grant(3'd4, answered);
+
+    claim_slot(3'd4, took, slot);
+    check(took, "XFER_RDY of the write takes the slot of GRANT(4)");
+    send_frame(FR_XFER, 3'd4, 16'd0, 32'd0, 32'd1024, 1'b0, took, slot, 8'h00, 2'd0, 8'h00, 6'd0, 1'b0, 5'd0);
+    idle(20);
+    check(ui_queue.size() == 0, "XFER_RDY in recovery discarded");
+
+    read_open[4] = 1'b0;
+    response(3'd4, 16'd33, 8'h00, 2'd1, 8'h00, 6'd0);
+    idle(60);
+    for (int target = 0; target < 8; target++)
+      if (target != 4 && !answered[target])
+        response(3'(target), 16'd33, 8'h00, 2'd1, 8'h00, 6'd0);
+    idle(60);
+    check(recovery == 8'h00, "every recovery over");
+    drain(20);
+    wait_slots(0, "reset freed the write");
+    later_read(3'd4, 3'd1, 16'h7A10);
+  endtask
+
+  // A DATA frame of a read on target 5, started on its grant, pauses after h1 across a
+  // reset of the USB side and its recovery's CLEARs. It ends after the recovery's
+  // GRANT(5) and takes its slot, so the device keeps that grant.
+  task automatic test_grant_old_data();
+    bit         took;
+    logic [2:0] slot;
+    logic [7:0] answered;
+    command(16'h7B00, 3'd5, 8'h28);
+    expect_cf(CF_COMMAND, 3'd5, 16'd0, cf_item, "read on target 5");
+    for (int waited = 0; waited < 400 && device_grants[5] == 0; waited++)
+      @(negedge clk);
+    check(device_grants[5] == 1, "read on target 5 granted");
+    device_grants[5] = device_grants[5] - 1;
+
+    usb_side_busy = 1'b1;
+    idle(30);
+    usb_side_busy = 1'b0;
+    recovery_frames();
+    answered = 8'h00;
+    recovery_grant(3'd5, answered);
+
+    claim_slot(3'd5, took, slot);
+    check(took, "the paused DATA frame takes the slot of the recovery's GRANT(5)");
+    send_frame(FR_DATA, 3'd5, 16'd0, 32'd0, 32'd1024, 1'b1, took, slot, 8'h00, 2'd0, 8'h00, 6'd0, 1'b0, 5'd0);
+    idle(20);
+    check(ui_queue.size() == 0, "old DATA frame discarded");
+
+    read_open[5] = 1'b0;
+    response(3'd5, 16'd33, 8'h00, 2'd1, 8'h00, 6'd0);
+    idle(60);
+    for (int target = 0; target < 8; target++)
+      if (target != 5 && !answered[target])
+        response(3'(target), 16'd33, 8'h00, 2'd1, 8'h00, 6'd0);
+    idle(60);
+    check(recovery == 8'h00, "every recovery over");
+    drain(20);
+    wait_slots(0, "reset freed the read");
+    later_read(3'd5, 3'd1, 16'h7B10);
+  endtask
+
+  // Reads on targets 0 to 5 hold the six slots of the quota and a read on target 6
+  // waits. The RESPONSE of the read on target 0 arrives with a damaged type byte and
+  // takes its slot, which goes to target 6. The host then ends that read with an
+  // ABORT TASK.
+  task automatic test_grant_damaged_response();
+    bit         took;
+    logic [2:0] slot;
+    for (int target = 0; target < 7; target++) begin
+      command(16'h7C00 + 16'(target), 3'(target), 8'h28);
+      expect_cf(CF_COMMAND, 3'(target), 16'd0, cf_item, "read for the quota");
+      idle(10);
+    end
+    idle(20);
+    check(total_grants() == 6 && device_grants[0] == 1 && device_grants[6] == 0,
+          $sformatf("reads on targets 0 to 5 granted, target 6 waits: %0d grants, %0d on target 0", total_grants(), device_grants[0]));
+
+    // Unknown frame type, marked bad by ssp_rx
+    claim_slot(3'd0, took, slot);
+    check(took, "damaged RESPONSE takes the slot of GRANT(0)");
+    send_frame(2'd3, 3'd0, 16'd0, 32'd0, 32'd0, 1'b0, took, slot, 8'h00, 2'd0, 8'h00, 6'd0, 1'b0, 5'd0);
+    idle(30);
+    $display("grants held by the device after the damaged RESPONSE: %0d %0d %0d %0d %0d %0d %0d %0d", device_grants[0],
+             device_grants[1], device_grants[2], device_grants[3], device_grants[4], device_grants[5], device_grants[6],
+             device_grants[7]);
+    check(ui_queue.size() == 0, "damaged RESPONSE discarded");
+
+    abort_task(16'h7C10, 3'd0, 16'h7C00);
+    for (int waited = 0; waited < 400 && !(cf_queue.size() != 0 && cf_queue[0].kind == CF_TASK); waited++) begin
+      @(negedge clk);
+      while (cf_queue.size() != 0 && cf_queue[0].kind == CF_CLEAR)
+        void'(cf_queue.pop_front());
+    end
+    expect_cf(CF_TASK, 3'd0, 16'd32, cf_item, "ABORT TASK for the read on target 0");
+    response(3'd0, 16'd32, 8'h00, 2'd1, 8'h00, 6'd0);
+    find_ui(UI_RESPONSE, 16'h7C10, ui_item, "abort of the read on target 0");
+    idle(60);
+
+    for (int target = 1; target < 7; target++) begin
+      response(3'(target), 16'd0, 8'h00, 2'd0, 8'h00, 6'd0);
+      find_ui(UI_SENSE, 16'h7C00 + 16'(target), ui_item, "read for the quota ends");
+    end
+    drain(100);
+    wait_slots(0, "quota reads freed");
+    later_read(3'd0, 3'd1, 16'h7C20);
+  endtask
+
+  task automatic finish_run();
+    idle(20);
+    ledger_settled("end of the run");
+    $display("candidate monitor: %0d read COMMAND frames followed, %0d candidates dropped", cand_reads, cand_drops);
+    $display("grant ledger: %0d ends and COMMAND frames looked at, %0d with grants beyond the reserved slots, %0d of those cleared",
+             ledger_looks, ledger_excesses, ledger_cleared);
+    if (errors == 0)
+      $display("BENCH PASS: %0d checks", checks);
+    else
+      $display("BENCH FAIL: %0d of %0d checks failed", errors, checks);
+    $finish;
+  endtask
+
   // Sequence
   initial begin
     fork
@@ -1842,13 +2190,21 @@ module tag_xlate_tb;
     if ($test$plusargs("test=requests_meet")) begin
       test_abort_meets_response();
       test_reset_meets_command();
-      idle(20);
-      $display("candidate monitor: %0d read COMMAND frames followed, %0d candidates dropped", cand_reads, cand_drops);
-      if (errors == 0)
-        $display("BENCH PASS: %0d checks", checks);
-      else
-        $display("BENCH FAIL: %0d of %0d checks failed", errors, checks);
-      $finish;
+      finish_run();
+    end
+
+    // Slots that come back while the device keeps its grant, one case per run
+    if ($test$plusargs("test=grant_recovery_xfer")) begin
+      test_grant_recovery_xfer();
+      finish_run();
+    end
+    if ($test$plusargs("test=grant_old_data")) begin
+      test_grant_old_data();
+      finish_run();
+    end
+    if ($test$plusargs("test=grant_damaged_response")) begin
+      test_grant_damaged_response();
+      finish_run();
     end
 
     test_allocation();
@@ -1868,13 +2224,7 @@ module tag_xlate_tb;
     test_abort_during_issue();
     test_reset_during_issue();
     test_recovery();
-    idle(20);
-    $display("candidate monitor: %0d read COMMAND frames followed, %0d candidates dropped", cand_reads, cand_drops);
-    if (errors == 0)
-      $display("BENCH PASS: %0d checks", checks);
-    else
-      $display("BENCH FAIL: %0d of %0d checks failed", errors, checks);
-    $finish;
+    finish_run();
   end
 
 endmodule
