@@ -1540,7 +1540,7 @@ module brg_runs (
     #(3000.0);
     foreach (dev.targets[t]) dev.targets[t].release_recovery();
     wait_recovery();
-    read_beside_bound(chosen, (chosen + 1) % TARGETS);
+    read_beside_bound(chosen, (chosen + 1) % TARGETS, 1);
     dev.grant_accounting = 0;
     drain();
   endtask
@@ -1757,15 +1757,22 @@ module brg_runs (
   // data-in pipe and the host keeps that pipe full. The read of t then has one
   // slot, and its second DATA frame waits for a second grant. The host frees
   // the pipe once t's read has answered, or 20 us after its first frame.
-  task automatic read_beside_bound(int t, int other);
+  // With together set, both commands go out at once and t's drive answers
+  // 5 us later, after the GRANT(t) of its read, so that a grant left over from
+  // before lets the device send both frames against one slot.
+  task automatic read_beside_bound(int t, int other, bit together = 0);
     brg_cmd bound = new_read(fresh_tag(), other, 4096);
     brg_cmd c = new_read(fresh_tag(), t, 2048);
     realtime limit = $realtime + 50000.0;
     bound.throttle_at = 4;
     host.send(bound);
+    if (together) begin
+      c.first_delay_ns = 5000.0;
+      host.send(c);
+    end
     while (!usb_hold_in[2] && $realtime < limit) #(100.0);
     if (!usb_hold_in[2]) fail($sformatf("%s: no data-in within 50 us", bound.name()));
-    host.send(c);
+    if (!together) host.send(c);
     limit = $realtime + 50000.0;
     while (c.frames_out == 0 && $realtime < limit) #(100.0);
     if (c.frames_out == 0) fail($sformatf("%s: no DATA frame within 50 us beside the bound %s", c.name(), bound.name()));

@@ -32,7 +32,7 @@ package brg_sas_device_pkg;
     int most_passed;
 
     // While set, a grant that no slot backs must not outlive the end of its
-    // read or recovery into the next COMMAND frame's grants or DATA
+    // read or recovery into the next COMMAND frame to its target
     bit grant_accounting;
 
     function new(brg_scoreboard board, brg_ref_model model);
@@ -194,6 +194,15 @@ package brg_sas_device_pkg;
                      what, tg.command_what, tg.unreserved, t, t, tg.ended_what));
     endfunction
 
+    // Grants still unbacked at the end of a read or recovery need a CLEAR
+    // before the next COMMAND frame to their target, whether or not grants follow
+    function void command_check(int t);
+      brg_sas_target tg = targets[t];
+      if (!grant_accounting || tg.unreserved == 0 || !tg.end_seen || !tg.command_since_end) return;
+      fail($sformatf("COMMAND frame of %s to target %0d while the device holds %0d grant(s) of it that no slot backs: no CLEAR(%0d) since the end of %s",
+                     tg.command_what, t, tg.unreserved, t, tg.ended_what));
+    endfunction
+
     // A whole frame from the bridge: header, CRC and payload checks, then its target
     function void frame(realtime now);
       bit [31:0] h[6];
@@ -237,6 +246,7 @@ package brg_sas_device_pkg;
           if (h[5] != 0) fail($sformatf("COMMAND frame: data offset %08h", h[5]));
           for (int i = 0; i < 16; i++) cdb[i] = payload[3 + i / 4][31 - 8 * (i % 4) -: 8];
           tg.on_command(int'(h[4][31:16]), payload[2][18:16], cdb, now);
+          command_check(rx_target);
         end
         FT_TASK: begin
           if (payload.size() != 7) begin

@@ -35,7 +35,7 @@ package brg_sas_target_pkg;
     // grant of its own, or on a grant from before the last CLEAR, leaves the
     // device one grant ahead of the bridge, and only a CLEAR drops it. The
     // bridge must send that CLEAR at the end of the read or recovery
-    // (ended_what) before the next COMMAND frame is followed by grants.
+    // (ended_what) before the next COMMAND frame to this target.
     int unreserved;
     bit recovering;
     bit end_seen;
@@ -210,8 +210,6 @@ package brg_sas_target_pkg;
       if (end_seen) begin
         command_since_end = 1;
         command_what = c.name();
-        if (unreserved > 0)
-          trace_note($sformatf("COMMAND frame of %s while %0d grants of target %0d have no slot", c.name(), unreserved, index));
       end
       c.issued = 1;
       c.sas_tag = sas_tag;
