@@ -508,6 +508,7 @@ target's nexus recovery. The bridge also sends this CLEAR(*t*) when none of
 the target's slots is still granted, if a frame discarded since the last
 CLEAR(*t*) took a slot of *t* and gave it back (Discards), because the device
 may still hold that slot's grant. It sends no GRANT(*t*) before that CLEAR.
+Otherwise the end of a read or of a recovery brings no CLEAR(*t*).
 
 An aborting read keeps receiving grants, one slot at a time within the quota,
 until the RESPONSE to its ABORT TASK, and so does a target in nexus recovery.
