@@ -459,6 +459,36 @@ module tag_xlate_tb;
     end
   end
 
+  // Causes of a CLEAR. A CLEAR at the end of a read or recovery of a target needs a slot
+  // of it still reserved, or one that a discarded frame gave back since its last CLEAR.
+  // The CLEARs that open a nexus recovery, up to its I_T NEXUS RESET, need none.
+  // A discard shows on ev_discard 4 cycles after its frame is taken.
+  localparam int DISCARD_CYCLES = 4;
+
+  typedef struct packed {
+    bit         valid;
+    bit         took_slot;
+    bit         ok;
+    logic [2:0] target;
+  } taken_frame_t;
+
+  taken_frame_t frame_pipe [DISCARD_CYCLES];
+  bit           given_back [8];
+  bit           nexus_reset_due [8];
+  int           reserved_before;
+  int           clear_looks = 0;
+  int           clear_starts = 0;
+  int           slots_given_back = 0;
+
+  initial begin
+    for (int stage = 0; stage < DISCARD_CYCLES; stage++)
+      frame_pipe[stage] = '0;
+    for (int target = 0; target < 8; target++) begin
+      given_back[target]      = 1'b0;
+      nexus_reset_due[target] = 1'b1;
+    end
+  end
+
   function automatic void ledger_look(input int target, input string where);
     ledger_looks++;
     if (device_grants[target] > reserved[target] && !clear_owed[target]) begin
@@ -471,6 +501,24 @@ module tag_xlate_tb;
 
   // ssp_tx serves a GRANT ahead of a CLEAR taken in the same cycle
   always @(posedge clk) begin
+    // Slots given back by discarded frames
+    if (frame_pipe[DISCARD_CYCLES-1].valid && frame_pipe[DISCARD_CYCLES-1].took_slot
+        && (ev_discard || !frame_pipe[DISCARD_CYCLES-1].ok)) begin
+      given_back[frame_pipe[DISCARD_CYCLES-1].target] = 1'b1;
+      slots_given_back++;
+    end
+    for (int stage = DISCARD_CYCLES - 1; stage > 0; stage--)
+      frame_pipe[stage] = frame_pipe[stage-1];
+    frame_pipe[0] = {fr_valid && fr_ready, fr_dslot_valid, fr_ok, fr_target};
+
+    // Every reset opens a nexus recovery of every target
+    if (!rst_n || ({usb_side_busy, sas_side_busy} & ~side_busy_seen) != 2'b00)
+      for (int target = 0; target < 8; target++)
+        nexus_reset_due[target] = 1'b1;
+    for (int target = 0; target < 8; target++)
+      if (recovery[target] && !recovery_seen[target])
+        nexus_reset_due[target] = 1'b1;
+
     if (gc_valid && gc_ready) begin
       if (!owed_reported[gc_target])
         check(!clear_owed[gc_target], $sformatf("GRANT(%0d) before the CLEAR(%0d) owed since the %s", gc_target,
@@ -480,6 +528,7 @@ module tag_xlate_tb;
       reserved[gc_target]      = reserved[gc_target] + 1;
       grants_sent = grants_sent + 1;
     end
+    reserved_before = (cf_valid && cf_ready) ? reserved[cf_target] : 0;
     if (dslot_req && dslot_valid) begin
       check(reserved[dslot_target] > 0, $sformatf("slot of target %0d taken with no GRANT(%0d) outstanding since its last CLEAR",
                                                    dslot_target, dslot_target));
@@ -488,7 +537,18 @@ module tag_xlate_tb;
     end
     if (cf_valid && cf_ready) begin
       cf_queue.push_back({cf_kind, cf_target, cf_tag, cf_attr, cf_cdb, cf_function, cf_managed_tag});
+      if (cf_kind == CF_CLEAR && nexus_reset_due[cf_target]) begin
+        clear_starts++;
+      end else if (cf_kind == CF_CLEAR) begin
+        clear_looks++;
+        check(reserved_before > 0 || given_back[cf_target],
+              $sformatf("CLEAR(%0d) at the end of a read or recovery of target %0d with no cause: no slot of it reserved, none given back by a discarded frame since the last CLEAR(%0d)",
+                        cf_target, cf_target, cf_target));
+      end
+      if (cf_kind == CF_TASK && cf_function == 8'h10)
+        nexus_reset_due[cf_target] = 1'b0;
       if (cf_kind == CF_CLEAR) begin
+        given_back[cf_target]    = 1'b0;
         device_grants[cf_target] = 0;
         reserved[cf_target]      = 0;
         if (clear_owed[cf_target])
@@ -2037,6 +2097,48 @@ module tag_xlate_tb;
     wait_slots(0, "later read freed");
   endtask
 
+  // A read of 1,024 bytes to a target while another target's read holds the data-in
+  // pipe. It uses its one grant and its RESPONSE comes before it is bound, so its end
+  // finds no slot of the target reserved and none given back, and brings no CLEAR.
+  task automatic short_read(input logic [2:0] target, input logic [2:0] other, input logic [15:0] tag);
+    logic [15:0] other_sas;
+    logic [15:0] target_sas;
+    bit          took;
+    int          streamed;
+
+    dcmd_queue.delete();
+    command(tag, other, 8'h28);
+    find_command(other, cf_item, "read that holds the data-in pipe");
+    other_sas = cf_item.tag;
+    device_data(other, other_sas, 32'd0, 32'd1024, took, "frame of the other read");
+    find_ui(UI_RREADY, tag, ui_item, "other read bound");
+
+    command(tag + 16'd1, target, 8'h28);
+    find_command(target, cf_item, "short read");
+    target_sas = cf_item.tag;
+    device_data(target, target_sas, 32'd0, 32'd1024, took, "frame of the short read");
+    check(took, $sformatf("DATA frame of the short read on target %0d finds a reserved slot", target));
+    idle(20);
+    check(device_grants[target] == 0 && reserved[target] == 0,
+          $sformatf("short read on target %0d holds its staged slot only: device %0d grants, %0d slots reserved", target,
+                    device_grants[target], reserved[target]));
+    response(target, target_sas, 8'h00, 2'd0, 8'h00, 6'd0);
+    idle(40);
+
+    response(other, other_sas, 8'h00, 2'd0, 8'h00, 6'd0);
+    find_ui(UI_SENSE, tag, ui_item, "other read ends");
+    find_ui(UI_RREADY, tag + 16'd1, ui_item, "short read bound");
+    find_ui(UI_SENSE, tag + 16'd1, ui_item, "short read ends");
+    check(ui_item.status == 8'h00, "short read ends GOOD");
+    streamed = 0;
+    foreach (dcmd_queue[index])
+      if (!dcmd_queue[index].close)
+        streamed++;
+    check(streamed == 2, $sformatf("every byte of both reads streamed: 2 frames expected, %0d seen", streamed));
+    drain(100);
+    wait_slots(0, "short read freed");
+  endtask
+
   // A write to target 4 is outstanding at a reset of the SAS side, and its drive has
   // already sent an XFER_RDY. In recovery that XFER_RDY takes the slot of the GRANT(4)
   // that the device still holds, is discarded and gives the slot back.
@@ -2071,6 +2173,7 @@ module tag_xlate_tb;
     drain(20);
     wait_slots(0, "reset freed the write");
     later_read(3'd4, 3'd1, 16'h7A10);
+    short_read(3'd4, 3'd1, 16'h7A20);
   endtask
 
   // A DATA frame of a read on target 5, started on its grant, pauses after h1 across a
@@ -2111,6 +2214,7 @@ module tag_xlate_tb;
     drain(20);
     wait_slots(0, "reset freed the read");
     later_read(3'd5, 3'd1, 16'h7B10);
+    short_read(3'd5, 3'd1, 16'h7B20);
   endtask
 
   // Reads on targets 0 to 5 hold the six slots of the quota and a read on target 6
@@ -2157,6 +2261,7 @@ module tag_xlate_tb;
     drain(100);
     wait_slots(0, "quota reads freed");
     later_read(3'd0, 3'd1, 16'h7C20);
+    short_read(3'd0, 3'd1, 16'h7C30);
   endtask
 
   task automatic finish_run();
@@ -2165,6 +2270,8 @@ module tag_xlate_tb;
     $display("candidate monitor: %0d read COMMAND frames followed, %0d candidates dropped", cand_reads, cand_drops);
     $display("grant ledger: %0d ends and COMMAND frames looked at, %0d with grants beyond the reserved slots, %0d of those cleared",
              ledger_looks, ledger_excesses, ledger_cleared);
+    $display("CLEAR causes: %0d CLEARs at the end of a read or recovery checked, %0d at the start of a recovery, %0d slots given back",
+             clear_looks, clear_starts, slots_given_back);
     if (errors == 0)
       $display("BENCH PASS: %0d checks", checks);
     else
