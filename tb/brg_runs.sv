@@ -1541,6 +1541,9 @@ module brg_runs (
     foreach (dev.targets[t]) dev.targets[t].release_recovery();
     wait_recovery();
     read_beside_bound(chosen, (chosen + 1) % TARGETS, 1);
+
+    // Nothing is owed now, so the end of this read must bring no CLEAR
+    read_beside_bound(chosen, (chosen + 1) % TARGETS, 0, 1024);
     dev.grant_accounting = 0;
     drain();
   endtask
@@ -1759,10 +1762,12 @@ module brg_runs (
   // the pipe once t's read has answered, or 20 us after its first frame.
   // With together set, both commands go out at once and t's drive answers
   // 5 us later, after the GRANT(t) of its read, so that a grant left over from
-  // before lets the device send both frames against one slot.
-  task automatic read_beside_bound(int t, int other, bit together = 0);
+  // before lets the device send both frames against one slot. A read of one
+  // frame (bytes 1024) keeps its only slot staged up to its RESPONSE, so its
+  // end leaves no grant of t to cancel.
+  task automatic read_beside_bound(int t, int other, bit together = 0, int bytes = 2048);
     brg_cmd bound = new_read(fresh_tag(), other, 4096);
-    brg_cmd c = new_read(fresh_tag(), t, 2048);
+    brg_cmd c = new_read(fresh_tag(), t, bytes);
     realtime limit = $realtime + 50000.0;
     bound.throttle_at = 4;
     host.send(bound);
@@ -1822,6 +1827,9 @@ module brg_runs (
     for (int t = 0; t < 7; t++) dev.targets[t].release_recovery();
     wait_recovery();
     read_beside_bound(7, 5);
+
+    // Nothing is owed now, so the end of this read must bring no CLEAR
+    read_beside_bound(7, 5, 0, 1024);
     dev.grant_accounting = 0;
   endtask
 

@@ -63,7 +63,10 @@ package brg_sas_device_pkg;
       ctl = current.ctls[current.index];
       current.index++;
       if (current.index == current.words.size()) begin
+        if (current.words.size() > 0 && int'(current.words[0][26:24]) != current.target)
+          targets[current.words[0][26:24]].note_discard(current);
         if (current.target >= 0 && current.target < TARGETS) begin
+          targets[current.target].note_discard(current);
           targets[current.target].frame_taken(current);
           targets[current.target].sent(current, now + SAS_NS);
         end
@@ -85,8 +88,10 @@ package brg_sas_device_pkg;
         current = targets[t].queue[i];
         targets[t].queue.delete(i);
         if (current.use_grant) begin
-          if (targets[t].grants == targets[t].unreserved)
+          if (targets[t].grants == targets[t].unreserved) begin
             unreserved_check(t, $sformatf("DATA frame of target %0d (tag %0d) on a grant", t, current.tag));
+            current.unbacked = 1;
+          end
           targets[t].spend_grant();
         end
         current.index = 0;
@@ -131,6 +136,7 @@ package brg_sas_device_pkg;
             DK_GRANT: grant(rx_target);
             DK_CLEAR: begin
               if (current != null && current.target == rx_target && current.use_grant && current.index > 0) current.spans_clear = 1;
+              clear_check(rx_target);
               targets[rx_target].on_clear();
             end
             DK_FRAME: begin
@@ -192,6 +198,21 @@ package brg_sas_device_pkg;
       if (!grant_accounting || tg.unreserved == 0 || !tg.end_seen || !tg.command_since_end) return;
       fail($sformatf("%s after the COMMAND frame of %s, while the device holds %0d grant(s) of target %0d that no slot backs: no CLEAR(%0d) since the end of %s",
                      what, tg.command_what, tg.unreserved, t, t, tg.ended_what));
+    endfunction
+
+    // A CLEAR at the end of a read or recovery needs a cause: a grant of t that
+    // the device still holds, or a frame of t since the last CLEAR that may
+    // have taken a slot and been discarded. The CLEAR that starts a nexus
+    // recovery needs none, and neither does one at the abort of a bound read,
+    // which may cancel a grant that a DATA frame on its way has just used.
+    function void clear_check(int t);
+      brg_sas_target tg = targets[t];
+      bit sending = current != null && current.index > 0
+                    && (current.target == t || int'(current.words[0][26:24]) == t);
+      if (!grant_accounting || tg.recovery_needed || tg.grants > 0 || tg.discard_since_clear || sending) return;
+      if (tg.read_live != null && tg.read_live.aborted) return;
+      fail($sformatf("CLEAR(%0d) at the end of %s without a cause: the device holds no grant of target %0d, and no frame of it since the CLEAR at %0.1f ns can have taken a slot and been discarded",
+                     t, tg.end_seen ? tg.ended_what : string'("no read or recovery"), t, tg.clear_ns));
     endfunction
 
     // Grants still unbacked at the end of a read or recovery need a CLEAR

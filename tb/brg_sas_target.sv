@@ -5,6 +5,11 @@ package brg_sas_target_pkg;
   import brg_ref_model_pkg::*;
   import brg_scoreboard_pkg::*;
 
+  // A frame that ends this close before a CLEAR, and after the RESPONSE that
+  // ended the read or recovery, may reach the bridge after the bridge sent that
+  // CLEAR, so it still counts as a cause for the next one
+  localparam real DISCARD_HOLD_NS = 2000.0;
+
   class brg_sas_target;
     int index;
     brg_scoreboard sb;
@@ -42,6 +47,13 @@ package brg_sas_target_pkg;
     bit command_since_end;
     string ended_what;
     string command_what;
+
+    // Frames since the last CLEAR that the bridge may have discarded after
+    // they took a slot of this target, a cause for the CLEAR at the end of
+    // the read or recovery
+    bit discard_since_clear;
+    realtime discard_ns;
+    realtime end_ns;
 
     // Aborted commands whose TASK response is withheld
     brg_cmd held_aborts[$];
@@ -362,6 +374,7 @@ package brg_sas_target_pkg;
     endfunction
 
     function void on_clear();
+      if (discard_ns <= end_ns || $realtime - discard_ns > DISCARD_HOLD_NS) discard_since_clear = 0;
       grants = 0;
       unreserved = 0;
       end_seen = 0;
@@ -508,6 +521,19 @@ package brg_sas_target_pkg;
       if (takes && grants > unreserved) unreserved++;
     endfunction
 
+    // Every frame that may be discarded after it took a slot counts: spoiled
+    // and stale frames, frames in recovery, DATA on an unbacked grant or
+    // across a CLEAR, and DATA of an aborted, ended or unknown command
+    function void note_discard(brg_sas_frame f);
+      brg_cmd c = f.cmd;
+      bit data = f.use_grant || f.frame_type == FT_DATA;
+      bit gone = c == null || c.aborted || c.killed || !c.candidate || !live.exists(c.sas_tag) || live[c.sas_tag] != c;
+      if (!f.injected && f.frame_type == FT_RESPONSE && f.tag == ITNR_TAG) return;
+      if (!(f.injected || f.spans_clear || f.unbacked || recovering || recovery_needed || (data && gone))) return;
+      discard_since_clear = 1;
+      discard_ns = $realtime;
+    endfunction
+
     // A DATA frame starts; with every grant unbacked the bridge has no slot for it
     function void spend_grant();
       if (grants == unreserved) unreserved--;
@@ -516,6 +542,7 @@ package brg_sas_target_pkg;
 
     function void read_or_recovery_ended(string what);
       end_seen = 1;
+      end_ns = $realtime;
       command_since_end = 0;
       ended_what = what;
     endfunction

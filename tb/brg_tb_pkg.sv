@@ -410,6 +410,7 @@ package brg_tb_pkg;
     int index;
     int pause_at = -1;
     bit spans_clear;
+    bit unbacked;
   endclass
 
   // Control codes of every word of an item
