@@ -430,8 +430,8 @@ bonding.
 Open items
 ----------
 
-The views above are built from the layout of release 2.3, which the whole ``make signoff`` of
-its commit checked. Release 2.3 is a new layout from synthesis on the outline, pads, macro
+The views above are built from the layout of release 2.4, which the whole ``make signoff`` of
+its commit checked. Release 2.4 is a new layout from synthesis on the outline, pads, macro
 placement and grid of the earlier releases. The design is not signed off, for two reasons:
 
 - The data pads carry 10.29 pF, the 10 pF board load and the 16 mA pad's own input, against delay
@@ -442,5 +442,5 @@ placement and grid of the earlier releases. The design is not signed off, for tw
   simulated, so the droop at the clock edge is not known.
 
 The release check, ``signoff run --release``, fails while those rows stand. Its runs on releases
-1.0, 1.1 and 2.0 are recorded with the sign-off runs, and it has not been run on 2.1, 2.2 or 2.3.
+1.0, 1.1 and 2.0 are recorded with the sign-off runs, and it has not been run on 2.1 to 2.4.
 The state of each check is kept in the repository's run records.

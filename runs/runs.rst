@@ -254,3 +254,16 @@ history that was not kept (shown in italics). Their changes were committed again
      - 1 (the same strap piece as 2.0's)
      - 49,337 cells after synthesis, 1.208 mm2 cell area; 989 spare cells; 146,900 decaps
        (4.57 nF); IR VDD 0.247%, VSS 0.220%; worst EM 35.7%; clock trunk 2 segments narrow
+   * - ``routed_release_2_4``
+     - ``52c78be`` (working tree), whole ``make signoff`` at ``76dc283`` on the same layout
+     - new run from synthesis with the grant kept after a returned slot mended in ``rdy_sched``, on
+       the fixed outline, pad ring, macro placement and grid; trunk stage, spare groups, decaps,
+       fill, GDS
+     - +0.708 (sign-off, shift); func +0.857; flow +0.871
+     - 0
+     - +0.040 (sign-off, fast)
+     - 28 tracks on 25 gcell edges at global route, cleared by detailed route
+     - 1 (the same strap piece as 2.0's)
+     - 49,358 cells after synthesis, 1.210 mm2 cell area; 989 spare cells; 147,485 decaps
+       (4.61 nF); IR VDD 0.263%, VSS 0.244%; worst EM 37.0%; 16 trunk pieces redrawn, none
+       narrow

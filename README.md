@@ -6,88 +6,88 @@ translates UAS tags to per-target SAS tags, and moves one 32-bit word per core c
 direction at a 120 MHz core clock. The chip is one flat level, `brg`: `brg_chip` holds the 89-pad
 ring and instantiates `brg_core`, which holds 11 SRAMs.
 
-![Routed layout of release 2.3](runs/brg_routed.png)
+![Routed layout of release 2.4](runs/brg_routed.png)
 
 ## Targets and results
 
 Each figure names the run and commit that made it; the records are in `runs/`. They come from
-the whole `make signoff SIGNOFF_ARGS=--record` of release 2.3 at `d8eb548`, in a clean clone
+the whole `make signoff SIGNOFF_ARGS=--record` of release 2.4 at `76dc283`, in a clean clone
 with the lock beside it, whose `build/` held a copy of the flow's stages built from the same
-sources in the working tree, so no stage ran again (`runs/signoff.rst`, section Release 2.3:
+sources in the working tree, so no stage ran again (`runs/signoff.rst`, section Release 2.4:
 whole sign-off).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Read stream payload at the USB port | at least 185 MB/s | 193.8 MB/s | `make signoff` (bench), `d8eb548` |
-| Write stream payload at the USB port | at least 185 MB/s | 192.7 MB/s | `make signoff` (bench), `d8eb548` |
-| XFER_RDY to Write Ready, free pipes | at most 9 core cycles | 6 cycles (138.8 ns pin to pin) | `make signoff` (bench), `d8eb548` |
-| Setup and hold, every mode and corner | slack at least 0 | setup +0.580 ns (func and bist, slow: an SRAM read into its flop), hold +0.072 ns (fast, a data pad's output) | `make signoff`, `d8eb548` |
-| Core clock insertion from the pad | at most 3.5 ns | 2.421 ns (slow, extracted) | `make signoff` (`check-clock`), `d8eb548` |
-| Core clock trunk width | at least twice minimum | **missed**: 2 of 4,215 segments, minimum-width router patches that alone join two wide Metal5 wires at one corner of `clknet_0_clock_tap_cd` | `make signoff` (`check-clock`), `d8eb548` |
-| Static IR drop, 1.25 times workload power | 2% per rail | VDD 0.247% (2.96 mV), VSS 0.220% (2.64 mV) | `make signoff` (`check-ir`), `d8eb548` |
-| Supply EM, 1.25 times workload power | under 60% of the LEF's DC limits | worst 35.7% of the derated limit (VSS, Metal1); vias 5.7%, pads 6.1% | `make signoff` (`check-em`), `d8eb548` |
-| Memory BIST on the final netlist | passes on every SRAM | passes; a stuck SRAM bit is caught | `make signoff` (`check-bist`, gatesim), `d8eb548` |
-| Scan shift through every chain, routed netlist | passes | 8 chains, 10,178 registers, 1,408 cycles | `make signoff` (`check-scan`), `d8eb548` |
-| Control outputs known after reset, four states | none unknown | 9 outputs known | `make signoff` (`check-xreset`), `d8eb548` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 17 of 20 | `make signoff`, `d8eb548` |
-| Cells after synthesis | at most 62,000 (twice the estimate of about 31,000 placed) | 49,337 by sign-off's count; 989 spare cells and 146,900 decaps placed beside them | `make signoff`, `d8eb548` |
-| Die area | at most 8,341,000 um2 | 8,340,544 um2 (2,888 um square, fixed) | `make signoff`, `d8eb548` |
-| Placed utilization | 52% at the floorplan | 52.0% at the floorplan, 54.6% placed; spares 0.31% beside it | `make signoff` (`check-floorplan`), `d8eb548` |
-| KLayout DRC and LVS with seal ring and fill | none | DRC (every rule, the extra rules included) and LVS pass; 1,016 Pad.fR markers where the kit's bond pad meets its I/O cell left out by sign-off | `make signoff`, `d8eb548` |
-| Data pads' load within their tables | 10 pF board load | **missed**: 10.29 pF against tables that end at 10 pF | `make signoff`, `d8eb548` |
-| Decap budget (specification, section Decoupling) | 9.74 nF | **short**: 4.57 nF inserted (estimate), all the free rows hold | decap stage, `d8eb548` |
+| Read stream payload at the USB port | at least 185 MB/s | 193.8 MB/s | `make signoff` (bench), `76dc283` |
+| Write stream payload at the USB port | at least 185 MB/s | 192.7 MB/s | `make signoff` (bench), `76dc283` |
+| XFER_RDY to Write Ready, free pipes | at most 9 core cycles | 6 cycles (138.8 ns pin to pin) | `make signoff` (bench), `76dc283` |
+| Setup and hold, every mode and corner | slack at least 0 | setup +0.708 ns (shift, slow: reset recovery from `rst_n_i`; func +0.857 ns, an SRAM read into its flop), hold +0.040 ns (fast, a write into a data-in bank) | `make signoff`, `76dc283` |
+| Core clock insertion from the pad | at most 3.5 ns | 2.119 ns (slow, extracted) | `make signoff` (`check-clock`), `76dc283` |
+| Core clock trunk width | at least twice minimum | every one of 4,954 segments, after the trunk stage covered 16 narrow router pieces | `make signoff` (`check-clock`), `76dc283` |
+| Static IR drop, 1.25 times workload power | 2% per rail | VDD 0.263% (3.15 mV), VSS 0.244% (2.92 mV) | `make signoff` (`check-ir`), `76dc283` |
+| Supply EM, 1.25 times workload power | under 60% of the LEF's DC limits | worst 37.0% of the derated limit (VSS, Metal1); vias 4.8%, pads 6.1% | `make signoff` (`check-em`), `76dc283` |
+| Memory BIST on the final netlist | passes on every SRAM | passes; a stuck SRAM bit is caught | `make signoff` (`check-bist`, gatesim), `76dc283` |
+| Scan shift through every chain, routed netlist | passes | 8 chains, 10,194 registers, 1,408 cycles | `make signoff` (`check-scan`), `76dc283` |
+| Control outputs known after reset, four states | none unknown | 9 outputs known | `make signoff` (`check-xreset`), `76dc283` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 15 of 20; 16 of 20 with the benches of `83c5bfa` | `make signoff`, `76dc283`; `make ci`, `83c5bfa` |
+| Cells after synthesis | at most 62,000 (twice the estimate of about 31,000 placed) | 49,358 by sign-off's count; 989 spare cells and 147,485 decaps placed beside them | `make signoff`, `76dc283` |
+| Die area | at most 8,341,000 um2 | 8,340,544 um2 (2,888 um square, fixed) | `make signoff`, `76dc283` |
+| Placed utilization | 52% at the floorplan | 52.0% at the floorplan, 54.5% placed; spares 0.31% beside it | `make signoff` (`check-floorplan`), `76dc283` |
+| KLayout DRC and LVS with seal ring and fill | none | DRC (every rule, the extra rules included) and LVS pass; 1,016 Pad.fR markers where the kit's bond pad meets its I/O cell left out by sign-off | `make signoff`, `76dc283` |
+| Data pads' load within their tables | 10 pF board load | **missed**: 10.29 pF against tables that end at 10 pF | `make signoff`, `76dc283` |
+| Decap budget (specification, section Decoupling) | 9.74 nF | **short**: 4.61 nF inserted (estimate), all the free rows hold | decap stage, `52c78be` |
 
 The size is larger than the plan's estimate because the six crossing FIFOs keep their words in
 flip-flops (about 14,000 cells) and the per-slot tables do too; the specification's sections Units
 and Sizes and margins give the figures.
 
-## Status and release 2.3
+## Status and release 2.4
 
-Release 2.3 mends a fault left open in 2.2 (`runs/release_2_3.rst`). A single bit error in h0's
-frame-type byte turns a DATA frame into an unknown type or an XFER_RDY, and such a frame kept the
-data-in slot that its grant had reserved, so the read waited for its abort, or a target in nexus
-recovery never left it. A frame of unknown type, or an XFER_RDY, now takes its target's slot and
-returns it when its tag is that of the target's issued read, or when the target is in recovery
-(*Hoddesdonite-BRG interface*, section Discards, with the two cases it leaves). The `errors` run
-and the `ssp_rx` unit bench have cases that fail on 2.2's RTL and pass now, and the `tag_xlate`
-unit bench checks the candidate and tag that `ssp_rx` compares.
+Release 2.4 mends a fault that top-level runs of 2.3's RTL showed (`runs/release_2_4.rst`). When a
+frame took a data-in slot without using that slot's grant (a DATA frame on a grant from before a
+recovery's CLEAR, an XFER_RDY taken in recovery, or a read's RESPONSE with a damaged type) and was
+discarded, the slot came back while the device kept the grant. The CLEAR at the end of the read or
+recovery was sent only for slots still granted, so the device could keep that grant, and a later
+read of the target lost a DATA frame and still ended with GOOD status. `rdy_sched` now sends the
+CLEAR at that end whenever such a slot came back, and no GRANT of the target before it
+(*Hoddesdonite-BRG interface*, sections Grants and Discards). The `reset_soft` and `reset_all` runs
+and the `tag_xlate` unit bench have cases that fail on 2.3's RTL and pass now.
 
-Release 2.2 mended five faults that top-level runs of 2.1's RTL showed at the pins
-(`runs/release_2_2.rst`): a data-out word stranded in pipe 3, a data-out pktend ahead of its
-Write Ready IU, the slot of a DATA frame discarded for its descriptor or header, a TASK frame ahead
-of its COMMAND frame, and the assertion `a_cam_in_time`. SAS_START (CONTROL bit 3, from release
-2.1) is part of `rtl/`.
+Release 2.3 mended a DATA frame whose type byte a bit error had changed (`runs/release_2_3.rst`),
+and release 2.2 five faults that top-level runs of 2.1's RTL showed at the pins
+(`runs/release_2_2.rst`). SAS_START (CONTROL bit 3, from release 2.1) is part of `rtl/`.
 
-Release 2.3 is a new layout from synthesis on the fixed outline, pad ring, macro placement and
-grid, with every spare group free. The 2.1 ECO (`eco/`, `flow/sas_start_eco.tcl`,
-`flow/picture_eco.tcl`, `signoff/brg_2_1.toml`), the 1.1 supply straps (`flow/supply_straps.tcl`,
-`signoff/brg_1_1.toml`) and the base-layer comparison (`scripts/base_layers.py`) stay in the tree,
-outside the build and CI. They run at `a35581b`, where `make release-2.1`, `make release-1.1`,
-`make release-1.0` and `make signoff-1.1` build and check those releases.
+Release 2.4 is a new layout from synthesis on the fixed outline, pad ring, macro placement and
+grid, with every spare group free. A new trunk stage after the routed ECO covers each narrow piece
+that the router leaves on the core clock trunk with metal of the trunk's width, where other metal
+allows it, so the trunk keeps twice the minimum width everywhere; release 2.3 missed that at one
+corner. The decap stage's even fill now uses pieces of row that decaps fill exactly, and the layout
+places 4.61 nF. The 2.1 ECO (`eco/`, `flow/sas_start_eco.tcl`, `flow/picture_eco.tcl`,
+`signoff/brg_2_1.toml`), the 1.1 supply straps (`flow/supply_straps.tcl`, `signoff/brg_1_1.toml`)
+and the base-layer comparison (`scripts/base_layers.py`) stay in the tree, outside the build and
+CI. They run at `a35581b`, where `make release-2.1`, `make release-1.1`, `make release-1.0` and
+`make signoff-1.1` build and check those releases.
 
-Release 2.3's whole `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF OPEN with 28 checks
-passed, equiv, rtl, bench, gatesim, mutants, DRC with every rule and LVS among them, and only
-`electrical` open on the listed data pads. Of the project's checks on the layout, every one passed
-except the core clock trunk width, so `make signoff` failed on `check-clock`. Two minimum-width
-pieces that the router drew at one corner of the shared tree net `clknet_0_clock_tap_cd` are the
-only metal that joins its wide Metal5 wires there, since those wires stop 0.08 um apart
-(`runs/release_2_3.rst`, section Clock trunk). That corner is a narrow neck in the trunk, and it
-stands open until a routed ECO widens it and the whole sign-off runs again. The commits after
-`d8eb548` change unit benches, documents and records only. `make handoff` was rebuilt from the
-same layout and passed. `signoff run signoff/brg.toml --release` has not been run on release 2.3.
+Release 2.4's whole `make signoff SIGNOFF_ARGS=--record`, in a clean clone of `76dc283`, ended
+SIGNOFF OPEN with 28 checks passed, equiv, rtl, bench, gatesim, mutants, DRC with every rule and
+LVS among them, and only `electrical` open on the listed data pads. Every project check on the
+layout passed, the core clock trunk's width among them (`runs/signoff.rst`, section Release 2.4:
+whole sign-off). The commits after `76dc283` change the benches, the interface and the records.
+The benches of `83c5bfa` passed the sign-off command's bench, coverage and mutants groups in
+`make ci`. `make handoff` was rebuilt from the same layout and passed.
+`signoff run signoff/brg.toml --release` has not been run on release 2.4.
 
-**The chip is not signed off**, since the data pads' row of `signoff/pending` stands, and the
-clock trunk misses the specification's width at one corner.
+**The chip is not signed off**, since the data pads' row of `signoff/pending` stands.
 
 The rows of `signoff/pending` that stand are the data pads, under the name of each release's
-configuration (2.3 as `brg`, 1.1 and 2.1), and the decap budget.
+configuration (2.4 as `brg`, 1.1 and 2.1), and the decap budget.
 
 - The 16 `usb_dq_io` pads carry 10.29 pF, the specification's 10 pF board load plus the pad's own
   input, and every bidirectional pad of the kit has delay tables that end at 10 pF. The 16 mA
   pad is the one with the smallest load that meets the 5.0 ns output budget
   (`runs/data_pads.rst`). This is a conflict between the specification and the kit.
 - The decap budget: the core needs 9.74 nF by the specification's derivation and the free rows
-  hold 4.57 nF. Dynamic drop is not simulated, so the droop that the inserted decaps give is
+  hold 4.61 nF. Dynamic drop is not simulated, so the droop that the inserted decaps give is
   not known.
 
 Closed:
@@ -99,19 +99,20 @@ Closed:
 - scan, clock trees, routing, fill, seal ring and GDS; routed timing in the flow reads what
   sign-off reads, so no pin is delayed by hand (`runs/flow_signoff_timing.rst`), and the worst paths of each group have their
   causes recorded (`runs/worst_paths.rst`);
-- `make signoff` on the release commit, with every project check but the clock trunk's width;
+- `make signoff` on the release's layout, with every project check;
 - every core supply pad strapped to the core ring by the power stage;
 - the spare groups and decaps, and the decap budget's derivation (`runs/release_2_0.rst`);
 - the hand-off views (`make handoff`), the pad list (`doc/pad_list.rst`) and the spare list
   (`doc/spare_cells.rst`), both generated and held to the layout, and the IR and EM reports at
   1.25 times the workload's power (`make power-reports`, `runs/ir_em.rst`);
 - SAS_START (release 2.1, `runs/release_2_1.rst`), the five faults of release 2.2
-  (`runs/release_2_2.rst`), and the damaged frame type of release 2.3 (`runs/release_2_3.rst`).
+  (`runs/release_2_2.rst`), the damaged frame type of release 2.3 (`runs/release_2_3.rst`), and
+  the grant kept after a slot came back, with the clock trunk's width and the decap, of release
+  2.4 (`runs/release_2_4.rst`).
 
 Open beside the pending rows:
 
-- The core clock trunk's width at one corner of `clknet_0_clock_tap_cd` (above).
-- `signoff run --release` has not run on releases 2.1 to 2.3.
+- `signoff run --release` has not run on releases 2.1 to 2.4.
 
 Weaknesses that are known and listed in the run records:
 
@@ -122,9 +123,12 @@ Weaknesses that are known and listed in the run records:
   type has a bad CRC, so a slot taken by an XFER_RDY with a good CRC is checked only in the unit
   bench (`runs/release_2_3.rst`). The `tag_xlate` unit bench's candidate monitor does not meet a
   read's RESPONSE that arrives between its ABORT TASK's decision and the TASK frame.
+- The grant ledgers of the top-level bench and the `tag_xlate` unit bench decide which frames take
+  a slot by their own reading of Discards. The top-level ledger is on only in its two cases, one
+  seed each, and each case's set-up rests on today's grant order (`runs/release_2_4.rst`).
 - The unit case of `a_cam_in_time` saw only the RESPONSE-first side of a repeated decision, and
   `abort_issuing` saw only the outcome in which the COMMAND frame goes first.
-- The bench's RTL runs took 77 s in sign-off, against a 40 s note.
+- The bench's RTL runs took 101 s in sign-off, against a 40 s note.
 - The tree stage plans each bank's clock about 0.35 ns earlier than the routed wires give it, so
   the banks still come after their read flops (measured on release 2.0's layout, not again).
 - The record probe runs once near the end of three runs, and the bench holds `test_mode_i` high
@@ -171,7 +175,8 @@ Other targets:
   spare groups, scan shift, the four-state reset check, core clock insertion and trunk width,
   supply EM and IR at 1.25 times the workload's power, MBIST with a stuck SRAM bit, the routed ECO
   stage on a spare group whose inputs all hang on one tie (`check-eco-spares`) and with a new
-  buffer on a decap (`check-eco-decaps`), and the equivalence proof with its fault. It fails if
+  buffer on a decap (`check-eco-decaps`), the trunk stage on a narrow trunk piece crowded by
+  another net (`check-trunk-stage`), and the equivalence proof with its fault. It fails if
   any of them fails. `SIGNOFF_ARGS=--record` records the figures.
 - `make sim` runs the top-level bench in Verilator and in the four-state simulator, and
   `make unit` the unit benches.
