@@ -163,6 +163,10 @@ and left none::
   trunk: clock_tap_ab Metal5 (1819.740 1527.440) (1819.940 1528.105) width 0.200 um covered by (1819.540 1527.440) (1819.940 1528.105), 0.290 um from VSS, spacing 0.210 um
   trunk: 226 nets with clock_trunk, 16 narrow pieces redrawn, 0 left
 
+The stage repeats the trunk check's own procedures for via landings and for a box inside other
+boxes, about 30 lines, rather than sharing a file with the check, so that the check stays
+independent of the stage that it judges.
+
 ``check-trunk-stage`` plants a narrow trunk piece with another net's Metal5 0.2 um away on both
 sides on a copy of the routed ECO's database, and the stage must stop on it::
 
