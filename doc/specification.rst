@@ -501,8 +501,13 @@ Power grid
 
 The grid is a core ring and a mesh on TopMetal1 (vertical) and TopMetal2
 (horizontal), fed by the ten core supply pads, with Metal1 followpins in the
-rows. Metal5 straps cross each SRAM to its Metal4 power pins, and
-``VDDARRAY`` joins VDD. The staging SRAMs block Metal1 to Metal4, so over
+rows. The ring's VDD and VSS lines are 10 um wide and stand 5 um apart, 4 um
+outside the core: on its north and south sides they lie on TopMetal2, whose
+rule TM2.bR asks 5 um of space beside a line wider than 5 um over a parallel
+run of more than 50 um. For the same rule, signals stay below TopMetal2.
+
+Metal5 straps cross each SRAM to its Metal4 power pins, and ``VDDARRAY``
+joins VDD. The staging SRAMs block Metal1 to Metal4, so over
 them the grid, the pin escapes and the clock trunks compete for Metal5 and
 the top metals. The pin escapes therefore go into the channels, the Metal5
 straps cover only the SRAMs' power pins, and the clock trunks run in the

@@ -49,8 +49,8 @@ set track_pitches {
 # Routing layers
 set lowest_layer Metal1
 set highest_layer TopMetal2
-# Signals stay below TopMetal2. Its rule TM2.bR asks 5 um beside a strap wider than 2.5 um over a
-# parallel run of 50 um, which the router does not know, so only the grid's straps use it.
+# Signals stay below TopMetal2. Its rule TM2.bR asks 5 um beside a line wider than 5 um over a
+# parallel run of more than 50 um, which the router does not know, so only the grid's straps use it.
 set signal_layers Metal2-TopMetal1
 
 # Growth of utilization allowed from the floorplan to the placed design, for scan, buffers and repair

@@ -10,8 +10,10 @@ set supply_pins {
 set core_supplies {VDD VSS}
 
 # Core ring on the top metals, between the pads and the core edge
+# The ring's north and south sides lie on TopMetal2, whose rule TM2.bR asks 5 um beside a line
+# wider than 5 um over a parallel run of more than 50 um, so the VDD and VSS rings stand 5 um apart.
 set ring_width 10.0
-set ring_spacing 3.0
+set ring_spacing 5.0
 set ring_core_offset 4.0
 
 # Mesh, fed from the ring: TopMetal1 runs north to south, TopMetal2 west to east
