@@ -38,7 +38,7 @@ signoff-early: $(BRG_BUILD)/placed.def
 # Every step runs even when one before it failed, and the target fails if any of them did.
 SIGNOFF_OUT := build/signoff/brg
 SIGNOFF_ARGS ?=
-signoff_steps := check-floorplan check-scan check-xreset check-clock check-em check-ir check-bist check-eco-spares \
+signoff_steps := check-floorplan check-scan check-xreset check-clock check-tm2-spacing check-em check-ir check-bist check-eco-spares \
     check-eco-decaps check-trunk-stage equivalence check-equivalence-fault
 
 signoff: route

@@ -14,6 +14,7 @@ CHECK_THREADS ?= 2
 # parasitics and the chains that the stitch step wrote
 CHECK_BUILD ?= $(BRG_BUILD)
 CHECK_LAYOUT ?= $(CHECK_BUILD)/final.def
+CHECK_GDS ?= $(CHECK_BUILD)/final.gds
 CHECK_NETLIST ?= $(CHECK_BUILD)/final.v
 CHECK_SPEF ?= $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
 SCAN_LAYOUT ?= $(CHECK_LAYOUT)
@@ -40,7 +41,7 @@ BIST_NETLIST ?= $(CHECK_NETLIST)
 CHECK_TIMEOUT ?= 1800
 check_simulate = timeout $(CHECK_TIMEOUT) $(SIMULATE)
 
-check_dirs := $(addprefix $(CHECKS_BUILD)/,em ir clock xreset scan bist)
+check_dirs := $(addprefix $(CHECKS_BUILD)/,em ir clock xreset scan bist tm2)
 
 # Every check first runs on its cases under tests/cases/, and each bad input must be rejected with the
 # check's own verdict and the reason named with it, because a crash would also end in a failure.
@@ -53,9 +54,9 @@ reject = if $(1) > $(2) 2>&1; then echo "$(2): the bad input passed"; exit 1; fi
 accept = $(1) > $(2) 2>&1 && grep -q "$(3)" $(2) || { status=$$?; tail -n 40 $(2); \
   test $$status -ne 124 || echo "$(2): stopped after $(CHECK_TIMEOUT) s"; echo "$(2): failed"; exit 1; }
 
-.PHONY: checks check-em check-ir check-clock check-xreset check-scan check-bist power-reports
+.PHONY: checks check-em check-ir check-clock check-xreset check-scan check-bist check-tm2-spacing power-reports
 
-checks: check-em check-ir check-clock check-xreset check-scan check-bist
+checks: check-em check-ir check-clock check-xreset check-scan check-bist check-tm2-spacing
 
 $(check_dirs):
 	mkdir -p $@
@@ -194,6 +195,25 @@ check-clock: | $(CHECKS_BUILD)/clock
 	@net=$$($(narrowed_net) $(CHECKS_BUILD)/clock/clock.rpt); \
 	  awk -v net=$$net -f tests/cases/clock_check/narrow_trunk.awk $(CHECK_LAYOUT) > $(CHECKS_BUILD)/clock/narrow.def && \
 	  $(call reject,CLOCK_LAYOUT=$(CHECKS_BUILD)/clock/narrow.def $(PLACE_ROUTE) scripts/clock_check.tcl,$(CHECKS_BUILD)/clock/narrow.log,CLOCK CHECK FAIL,VIOLATION trunk)
+
+# TopMetal2 beside wide lines, the kit's rule TM2.bR as its design rule reads
+# Neither the sign-off command's DRC nor the kit's deck reports two wide lines closer than 5 um. The
+# cases are small layouts written by tests/cases/tm2_spacing/make_cases.py: three must pass and four
+# must be rejected, among them two 10 um lines 3 um apart.
+tm2_cases_dir := $(CHECKS_BUILD)/tm2/cases
+tm2_check = python3 scripts/tm2_spacing.py --gds
+
+check-tm2-spacing: | $(CHECKS_BUILD)/tm2
+	@python3 tests/cases/tm2_spacing/make_cases.py $(tm2_cases_dir)
+	@for name in good short_run narrow_pair; do \
+	  $(call accept,$(tm2_check) $(tm2_cases_dir)/$$name.gds,$(CHECKS_BUILD)/tm2/case_$$name.log,TM2 SPACING PASS); \
+	done
+	@for entry in wide_pair:VIOLATION.TM2.bR.at..50.00,.11.50. thin_beside_wide:space.4.00.um wide_notch:over.80.00.um \
+	  no_topmetal2:has.no.TopMetal2; do name=$${entry%%:*}; reason=$${entry#*:}; \
+	  $(call reject,$(tm2_check) $(tm2_cases_dir)/$$name.gds,$(CHECKS_BUILD)/tm2/case_$$name.log,TM2 SPACING FAIL,$$reason); \
+	done
+	@$(call accept,$(tm2_check) $(CHECK_GDS) --top brg_chip,$(CHECKS_BUILD)/tm2/tm2.rpt,TM2 SPACING PASS)
+	@tail -n 2 $(CHECKS_BUILD)/tm2/tm2.rpt
 
 # Four-state reset
 # The bad input is a copy of the RTL with the patch applied.
