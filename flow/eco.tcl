@@ -31,9 +31,38 @@ proc net_pins {} {
     }
     return $found
 }
+
+# Clock cells stay where they are
+# Repairs and the legalizer make room for new cells by moving others. A clock cell that moves even
+# a site loses the wires of its nets, which are then routed round the congestion of new cells and
+# come late at their loads. The clock cells in place when a round of edits starts are held firm
+# until its cells are legalized; the cells it adds, its own clock buffers among them, stay free.
+proc hold_clock_cells {hold} {
+    if {!$hold} {
+        foreach inst $::held_clock_cells {
+            $inst setPlacementStatus PLACED
+        }
+        set ::held_clock_cells {}
+        return
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ne "PLACED"} continue
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+                $inst setPlacementStatus FIRM
+                lappend ::held_clock_cells $inst
+                break
+            }
+        }
+    }
+    puts "eco: [llength $::held_clock_cells] clock cells held in place"
+}
+set held_clock_cells {}
+
 set before [net_pins]
 set cells_before [lmap inst [$block getInsts] { $inst getName }]
 global_route -start_incremental
+hold_clock_cells 1
 
 # Room for new cells among the decaps
 # The decaps stay fixed, so the legalizer moves new cells round them. Where a repair puts a new cell
@@ -137,6 +166,26 @@ for {set round 1} {$round <= $eco_delay_rounds} {incr round} {
 make_room $cells_before
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
+hold_clock_cells 0
+
+# Clock wires that the edits leave alone
+# The router may move wires already in the design to make way for the touched nets. A clock net
+# moved round the congestion of new cells comes late at its loads, and hold between the trees breaks.
+# Untouched clock nets keep their wires under dont_touch while the touched nets are routed, and are
+# free again after.
+proc keep_clock_wires {keep} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        lappend nets [$net getName]
+    }
+    if {$keep} {
+        set_dont_touch [get_nets $nets]
+        puts "eco: [llength $nets] clock nets keep their wires"
+    } else {
+        unset_dont_touch [get_nets $nets]
+    }
+}
 
 # The touched nets lose their wires and are routed again
 proc clear_touched {before} {
@@ -152,8 +201,10 @@ proc clear_touched {before} {
     return $touched
 }
 puts "eco: [clear_touched $before] nets touched"
+keep_clock_wires 1
 global_route -end_incremental
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+keep_clock_wires 0
 check_antennas -report_file $build/eco_antenna.rpt
 
 # Ports with several pins
@@ -225,9 +276,17 @@ if {![llength $scan_in_gates]} {
 }
 set before [net_pins]
 global_route -start_incremental
+hold_clock_cells 1
 foreach gate $scan_in_gates {
     puts [format "eco: %s shift hold %.3f ns before" $gate [shift_hold $gate]]
 }
+
+# Setup in shift mode
+# In shift mode rst_n_i reaches every reset pin through the test-mode bypass, under the 8.0 ns bound
+# from the asynchronous inputs. Functional mode holds that bypass off, so no earlier repair sees
+# those paths.
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $eco_setup_margin
 
 for {set round 1} {$round <= $shift_delay_rounds} {incr round} {
     set added 0
@@ -247,10 +306,13 @@ for {set round 1} {$round <= $shift_delay_rounds} {incr round} {
 make_room $cells_before
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
+hold_clock_cells 0
 
 puts "eco: [clear_touched $before] nets touched in shift mode"
+keep_clock_wires 1
 global_route -end_incremental
 detailed_route -output_drc $build/eco_shift_drc.rpt -verbose 1
+keep_clock_wires 0
 check_antennas -report_file $build/eco_shift_antenna.rpt
 puts "eco: $decaps_removed decaps removed in all"
 save_stage 12_eco
@@ -268,6 +330,8 @@ foreach gate $scan_in_gates {
 }
 report_checks -path_delay min -through [get_pins [lmap gate $scan_in_gates { string cat $gate /X }]] \
     -group_path_count 10 -format end > $build/eco_shift_hold.rpt
+puts "eco: shift setup after"
+report_worst_slack -max -digits 3
 if {[llength $missed]} {
     error "shift hold missed after [join $missed {, }]"
 }
