@@ -171,21 +171,30 @@ hold_clock_cells 0
 # Clock wires that the edits leave alone
 # The router may move wires already in the design to make way for the touched nets. A clock net
 # moved round the congestion of new cells comes late at its loads, and hold between the trees breaks.
-# Untouched clock nets keep their wires under dont_touch while the touched nets are routed, and are
-# free again after.
+# Untouched clock nets keep their wires under dont_touch while the touched nets are routed; those
+# that were not under dont_touch before are free again after.
 proc keep_clock_wires {keep} {
-    set nets {}
+    if {!$keep} {
+        if {[llength $::kept_clock_nets]} {
+            unset_dont_touch [get_nets $::kept_clock_nets]
+        }
+        set ::kept_clock_nets {}
+        return
+    }
+    set held 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-        lappend nets [$net getName]
+        incr held
+        if {![$net isDoNotTouch]} {
+            lappend ::kept_clock_nets [$net getName]
+        }
     }
-    if {$keep} {
-        set_dont_touch [get_nets $nets]
-        puts "eco: [llength $nets] clock nets keep their wires"
-    } else {
-        unset_dont_touch [get_nets $nets]
+    if {[llength $::kept_clock_nets]} {
+        set_dont_touch [get_nets $::kept_clock_nets]
     }
+    puts "eco: $held clock nets keep their wires, [expr {$held - [llength $::kept_clock_nets]}] of them under dont_touch before"
 }
+set kept_clock_nets {}
 
 # The touched nets lose their wires and are routed again
 proc clear_touched {before} {
