@@ -412,4 +412,4 @@ covered" means that no such run exists yet.
      - low
      - The data pads' row is listed under each configuration's name, and
        every release stays open on the same items.
-     - The whole sign-off of releases 2.1 to 2.4
+     - The whole sign-off of releases 2.1 to 2.5

@@ -66,7 +66,7 @@ the ten core supply pads feeds the core ring through straps of its own on the
 top metals, which the power stage draws before placement (record *Supply pad
 straps of release 1.1* shows why).
 
-The rows also hold 147,485 decap cells, about 4.6 nF by the
+The rows also hold 147,695 decap cells, about 4.6 nF by the
 estimated capacitance of each cell. The specification, section Decoupling,
 derives a need of 9.74 nF from the charge that the core draws at each clock
 edge, and the free rows cannot hold it, so the shortfall of 5.1 nF is an open
@@ -106,7 +106,10 @@ net, which leaves the others tied. The cells are fixed and ``dont_touch`` in
 the database, so an ECO script must lift that on the cells it uses.
 
 The routed ECO stage keeps the decaps fixed. Where a new cell lands on decaps,
-the stage removes them and reports how many. ``make check-eco-spares`` and
+the stage removes them and reports how many. It also holds the clock cells
+firm while its repairs and the legalizer run, and keeps the wires of the clock
+nets that its edits leave alone under ``dont_touch`` while it routes, so that
+no clock net is routed again round the new cells. ``make check-eco-spares`` and
 ``make check-eco-decaps`` run the stage on a spare group rewired onto one tie
 and on a buffer placed over a decap, and check that the touched nets are routed
 to every pin. They serve as a starting point for the next ECO's script.
@@ -430,9 +433,9 @@ bonding.
 Open items
 ----------
 
-The views above are built from the layout of release 2.4, which the whole ``make signoff`` of
-its commit checked. Release 2.4 is a new layout from synthesis on the outline, pads, macro
-placement and grid of the earlier releases. The design is not signed off, for two reasons:
+The views above are built from the layout of release 2.5, which the whole ``make signoff`` of
+its commit checked. Release 2.5 is a new layout from synthesis on the outline, pads and macro
+placement of the earlier releases, with the core ring's two lines 5 um apart. The design is not signed off, for two reasons:
 
 - The data pads carry 10.29 pF, the 10 pF board load and the 16 mA pad's own input, against delay
   tables that end at 10 pF. No bidirectional pad of the PDK has longer tables, and the 16 mA pad is
@@ -442,5 +445,5 @@ placement and grid of the earlier releases. The design is not signed off, for tw
   simulated, so the droop at the clock edge is not known.
 
 The release check, ``signoff run --release``, fails while those rows stand. Its runs on releases
-1.0, 1.1 and 2.0 are recorded with the sign-off runs, and it has not been run on 2.1 to 2.4.
+1.0, 1.1 and 2.0 are recorded with the sign-off runs, and it has not been run on 2.1 to 2.5.
 The state of each check is kept in the repository's run records.

@@ -267,3 +267,27 @@ history that was not kept (shown in italics). Their changes were committed again
      - 49,358 cells after synthesis, 1.210 mm2 cell area; 989 spare cells; 147,485 decaps
        (4.61 nF); IR VDD 0.263%, VSS 0.244%; worst EM 37.0%; 16 trunk pieces redrawn, none
        narrow
+   * - ``routed_ring_5um``
+     - ``f460857`` (working tree), stopped after ``signoff run --only slack,electrical``
+     - new run from synthesis with the core ring's TopMetal2 lines 5 um apart; trunk stage, spare
+       groups, decaps, fill, GDS
+     - -0.253 (sign-off, shift recovery from ``rst_n_i``); flow +0.78
+     - -2.0 (sign-off, shift)
+     - -0.223 (sign-off, fast; 314 ends); flow -0.20 after the ECO, +0.070 before it
+     - 51 tracks on 46 gcell edges at global route, cleared by detailed route
+     - 1 (the same strap piece)
+     - ECO moved ``u_clock_tap_ab`` 1.92 um, and ``clock_spine`` went from 846.6 to 1,180.2 um;
+       0 TM2.bR spaces
+   * - ``routed_release_2_5``
+     - ``519ab2f`` (working tree and whole ``make signoff``, same layout); ``fd0d410`` rebuilt
+       the same final DEF, netlist and GDS
+     - the same up to the routed ECO, which now holds the clock cells and wires and repairs setup
+       in shift mode; trunk stage, fill, GDS
+     - +0.126 (sign-off, shift); func +0.768; flow +0.78
+     - 0
+     - +0.057 (sign-off, fast); flow +0.06
+     - 51 tracks on 46 gcell edges at global route, cleared by detailed route
+     - 1 (the same strap piece)
+     - 49,358 cells after synthesis, 1.206 mm2 cell area; 989 spare cells; 147,695 decaps
+       (4.62 nF); IR VDD 0.244%, VSS 0.220%; worst EM 37.3%; 21 trunk pieces redrawn, none
+       narrow; 0 TM2.bR spaces

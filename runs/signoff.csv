@@ -4,19 +4,19 @@ brg,bench_workload_mbps,175
 brg,bench_wready_latency,6
 brg,bench_wready_pin_ns,138.8
 brg,bench_write_mbps,192.7
-brg,cell_area_um2,1.21028e+06
+brg,cell_area_um2,1.20634e+06
 brg,core_area_um2,4.73428e+06
 brg,die_area_um2,8.34054e+06
 brg,excepted_endpoints,11019
 brg,exceptions,24
-brg,hold_slack_ns,0.039554
+brg,hold_slack_ns,0.056948
 brg,max_delays_ns,8
 brg,period_ns,8.333
-brg,power_mw,153.253
-brg,setup_slack_ns,0.707726
+brg,power_mw,152.172
+brg,setup_slack_ns,0.12632
 brg,synth_cells,49358
 brg,timed_endpoints,76889
-brg,wire_length_um,4.34949e+06
+brg,wire_length_um,4.3504e+06
 brg_2_1,bench_read_mbps,193.8
 brg_2_1,bench_workload_mbps,175
 brg_2_1,bench_wready_latency,6
